@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+block implementation specification and the plan, and a second time by
+working cases through the plan and the requirements. Each finding below
+gives the failing case, its severity, the fix now in the design, and the
+test or run that covers it. The last column says whether that cover has
+run and passed, and on which run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - Survivors registered at step k, then the 12-term tail sum, a
+       16-bit add and a 9 to 10-bit squarer into the candidate register
+       need about 1,280 ps against 1,141 ps at SS.
+     - serious
+     - The branch unit looks ahead: tails for both values of decision
+       z, errors for all 128 candidates, squares, and the decisions
+       select as they arrive (specification, Trellis pipeline). The
+       error is saturated to 8 bits before the square.
+     - bench run ``workload`` bit-exact against the model; placed timing
+       of the loop paths at SS
+     - open
+   * - R2
+     - With ``scan_en`` = 1 by case analysis in ``shift``, OpenSTA
+       passes no edge through the clock gates and gated registers go
+       untimed in the flow.
+     - blocking
+     - ``scan_en`` is 0 by case analysis only in ``func``, and free in
+       ``shift`` and in the flow's constraints.
+     - ``signoff`` timing in ``shift`` at SS and FF; scan shift
+       simulation
+     - open
+   * - R3
+     - A gate's enable is unknown or 0 at power-up, so registers behind
+       it miss the synchronous reset.
+     - blocking
+     - Each unit's reset copy is ORed into its gates' enables; the
+       minimum reset length counts to the last unit's copy (3 edges).
+     - four-state Icarus run; bench run ``reset_min``; gate-level runs
+       from random starts
+     - open
+   * - R4
+     - A capture command waited behind a stalled drain while the front
+       end streamed the sector, which was lost without an error.
+     - serious
+     - Capture starts at once when no pass runs, is refused during a
+       pass, takes the first 36,864 samples after the command, and
+       flags samples past the end.
+     - bench run ``capture``
+     - open
+   * - R5
+     - Nothing loaded the kernel store, so pass 1 read unknown
+       contents.
+     - serious
+     - ``KERNEL_WRITE`` and ``KERNEL_READ`` commands, with a write to a
+       running or waiting pass's zone held until that pass is done with
+       the store.
+     - bench runs ``workload`` and ``kernel``
+     - open
+   * - R6
+     - A reset of the block alone in mid-packet left the next word
+       parsed as a header, a cut status packet was completed by the
+       next one, and the plan promised no beat at the first reset edge.
+     - serious
+     - Headers carry a marker, a length and parity, and bit 31 marks
+       every header; the parser resynchronizes; ``RESET`` is the first
+       status after reset; a word at the first reset edge completes.
+     - bench run ``reset_packet``
+     - open
+   * - R7
+     - At 8 states the 52% outline is about 326 x 163 um, under the
+       170 um that two overlapping 84 um macro rows need.
+     - serious
+     - The two macro rows never overlap in x; the floorplan derives the
+       pin channels from the outline and fails under 10 um.
+     - the floorplan stage and the CI floorplan check
+     - open
+   * - R8
+     - ``macro_mw`` is added to each SRAM's Liberty power, so 3 mW
+       entered there counts about 5.4 mW.
+     - serious
+     - ``macro_mw`` is the stated figure less the Liberty power at the
+       workload, the kernel store's clock is gated, and a script checks
+       each SRAM's total.
+     - ``signoff`` power and ir, and the per-SRAM power script (first
+       full pass)
+     - open
+   * - R9
+     - The trial fitter region lay under the capture row, and the
+       kernel store's pins could not face the fitter.
+     - minor
+     - The capture row is packed to the west, the kernel store is turned
+       MY, and the fitter lies east of and below it.
+     - the floorplan picture and the CI floorplan check
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - C1
+     - After sector A was detected and drained, a ``CAPTURE`` for B then
+       a ``PASS`` before B's first sample would replay A's samples as B.
+       A pass waiting for the drain would also let a capture overwrite
+       its samples and a kernel write change its set.
+     - serious
+     - A pass is refused with ``NO_CAPTURE`` unless a complete capture is
+       held, ``CAPTURE_DONE`` and the ``STATUS`` flags report it, and a
+       pass that waits for the drain counts as running for the capture
+       and kernel-write rules.
+     - bench runs ``commands`` and ``kernel``
+     - open
+   * - C2
+     - A controller reset after three words of a kernel-write payload
+       sent a pass command that the parser took as coefficients, and a
+       payload word could match the header's marker, length and parity.
+     - serious
+     - Bit 31 is 1 in every header and 0 in every payload word, in both
+       directions; a header always starts a new packet and the cut one
+       is discarded with ``TRUNCATED``. The set takes nine payload words.
+     - bench runs ``errors`` and ``reset_packet``
+     - open
+   * - C3
+     - With only valid, data and ready on ``so_``, a reset of either side
+       in mid-codeword misaligned every later codeword.
+     - serious
+     - ``so_first`` marks beat 0 of each codeword.
+     - bench runs ``workload`` and ``reset_traffic``
+     - open
+   * - C4
+     - A configuration write during a pass changed the reliability
+       scale for the rest of the codeword.
+     - moderate
+     - Every configuration field is copied at pass start and takes
+       effect at the next pass.
+     - bench run ``commands``
+     - open

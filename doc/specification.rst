@@ -1,0 +1,301 @@
+Mamore-SOVA specification
+=========================
+
+Mamore-SOVA re-detects one captured sector of a HAMR read channel on each
+retry. It holds the sector's 36,864 samples, fits a second-order Volterra
+model of the media to the previous pass's decisions, and runs a
+soft-output Viterbi detector that uses the fitted model. The block is one
+flat ASAP7 level, ``sova``, clocked at 850 MHz (1.176 ns), with 15 SRAM
+macros. The ports, packets and registers are in the interface
+description. This page gives the function bit for bit, the units and
+their pipeline, the pass schedule, the memories, the floorplan and the
+clocking.
+
+Function
+--------
+
+Bits and symbols
+~~~~~~~~~~~~~~~~
+
+A written bit b (0 or 1) is the symbol a = 2b - 1, so bit 1 is +1 and
+bit 0 is -1. Samples y are signed 8-bit values. Coefficients are signed
+12-bit values in units of 1/8 of a sample step. Every sum below is exact
+unless a saturation is named. ``sat_n(x)`` clamps x to the n-bit two's
+complement range, and ``x >> s`` is an arithmetic shift (rounding toward
+minus infinity).
+
+Media model
+~~~~~~~~~~~
+
+The model gives the expected sample at step k, in eighths, as
+
+  E_k = sum over i = 0..10 of h_i a(k-i)
+      + sum over i = 0..9 of g_i a(k-i) a(k-i-1)
+
+A coefficient set is 21 coefficients, c_0..c_10 = h_0..h_10 and
+c_11..c_20 = g_0..g_9. It fills one 256-bit kernel-store word, with
+coefficient i in bits 12i+11:12i and bits 255:252 zero.
+
+Trellis
+~~~~~~~
+
+The detector has ``NUM_STATES`` = 2^m states, m = 4 for 16 states or 3
+for 8. The state after step k holds the m newest bits, b_k in the most
+significant bit down to b_(k-m+1) in bit 0. From state s, bit b_(k+1)
+leads to state t = (b_(k+1) << (m-1)) | (s >> 1). The two predecessors of
+t are p_x = ((t << 1) mod 2^m) | x for x = 0 and 1, and x, the bit that
+leaves the state, is the decision of t.
+
+The branch from p_x to t has the (m+1)-bit pattern P = (t << 1) | x,
+which holds b_(k+1) in bit m down to b_(k+1-m) in bit 0. The terms of the
+model that fall inside the pattern form the expected-sample table:
+
+  T[P] = sat_12( sum over i = 0..m of h_i a_i
+               + sum over i = 0..m-1 of g_i a_i a_(i+1) )
+
+where a_i is the symbol of bit m-i of P. The terms that reach past the
+pattern (h_(m+1)..h_10 and g_m..g_9) are the tail. Each survivor corrects
+for them from its own path: with S the survivor of p_x (below), a_i for
+i > m is the symbol of bit i-m-1 of S, and
+
+  tail = sum over i = m+1..10 of h_i a_i + sum over i = m..9 of g_i a_i a_(i+1)
+
+The branch metric is the square of the error in half sample steps,
+saturated to 8 bits before the square:
+
+  D = 8 y_(k+1) - T[P] - tail
+  e = sat_8(D >> 2)
+  lambda = e * e                      (0 to 16,384)
+
+Add, compare and select
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Path metrics are 18-bit unsigned and wrap modulo 2^18. With
+M_x = (PM(p_x) + lambda_x) mod 2^18 for the two predecessors of t, the
+decision is d = 1 if (M_1 - M_0) mod 2^18 is 2^17 or more, else 0, and
+PM(t) becomes M_d. The signed value of (M_0 - M_1) mod 2^18 as an 18-bit
+number is delta, and the metric difference is its magnitude |delta|.
+Every path metric is 0 before step 0. The spread of the metrics is at
+most m times the largest branch metric, 65,536 at 16 states, so the
+modulo compare is always right with 18 bits.
+
+Survivors and reliabilities
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every state keeps a survivor S of 32 bits and a reliability R_j of three
+bits for each survivor bit j. Bit 0 is the newest. With d the decision of
+t and q = min(7, |delta| >> rel_shift):
+
+- S'(t) bit 0 is d, and bit j is bit j-1 of S(p_d) for j = 1..31.
+- R'(t)_0 is q.
+- For j = 1..15, R'(t)_j is min(R(p_d)_(j-1), q) where bit j-1 of S(p_0)
+  and S(p_1) differ, else R(p_d)_(j-1).
+- For j = 16..31, R'(t)_j is R(p_d)_(j-1).
+
+This is the soft-output Viterbi algorithm with Hagenauer's update over a
+window of 16 decisions, applied in the register exchange. The hard
+decisions are taken 32 deep, and each reliability travels with its bit
+for the rest of that depth. Before step 0 every survivor and reliability
+bit is 0.
+
+Steps and outputs
+~~~~~~~~~~~~~~~~~
+
+A pass runs steps k = 0 .. 36,864 + m + 30, one a cycle. Step k takes
+sample y_k, and y_k = 0 for k of 36,864 or more, which flushes the
+trellis. After step k, the soft output for bit n = k - m - 31 (when
+0 <= n < 36,864) is bit 31 of the survivor of state 0 with its
+reliability R_31: the 4-bit value is {bit, reliability}.
+
+Fit
+~~~
+
+A pass with fit runs a decision-directed least-mean-squares fit over the
+first 2,048 samples before it detects. Its decisions are bit 3 of the
+previous pass's soft outputs 0 to 2,047, read from the soft-output store,
+and a bit with a negative index is 0. The regressor of sample k is
+
+  x_(k,i) = a(k-i)                       for i = 0..10
+  x_(k,11+i) = a(k-i) a(k-i-1)           for i = 0..9
+
+The fit keeps 21 accumulators of 20 bits (12 integer and 8 fraction
+bits), wrapping modulo 2^20, which start at c_i << 8. The coefficient
+read from an accumulator is its upper 12 bits, w >> 8. For k = 0..2,047:
+
+  yhat_k = sum of c_i x_(k,i), with the accumulators after the updates
+           of samples 0 .. k-4 (none for k < 4)
+  err_k = sat_12(8 y_k - yhat_k)
+  w_i  += x_(k,i) (err_k >> mu_shift)
+
+The prediction trails the updates by four samples, which is the delayed
+LMS that keeps the fit's recursion out of a single cycle. After the
+updates of all 2,048 samples, the upper 12 bits of the accumulators are
+the fitted set. The fit also sums err_k squared over the window into a
+34-bit error power, which ``PASS_DONE`` returns.
+
+A pass without fit uses the zone's set as read. A pass with fit uses the
+fitted set, and with write-back also writes it to the zone.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - packet interface
+     - ``sova_packet``
+     - command parser, configuration registers, status packets
+   * - pass sequencer
+     - ``sova_control``
+     - capture and pass rules, pass phases and counters, flags
+   * - capture and replay
+     - ``sova_capture``
+     - assembles samples into 128-bit words, writes nine SRAMs, replays
+       one sample a cycle
+   * - kernel store
+     - ``sova_kernel``
+     - one zone a word in the 64x256 SRAM, gated clock
+   * - fitter
+     - ``sova_fitter``
+     - delayed LMS with carry-save accumulators, error-power squarer
+   * - expected samples
+     - ``sova_expect``
+     - the 2^(m+1)-entry table from the pass's set
+   * - branch metrics
+     - ``sova_branch``
+     - tails, errors and squares, look-ahead candidates
+   * - add-compare-select
+     - ``sova_acs``
+     - candidate select, add, modulo compare, select, metric differences
+   * - soft-output Viterbi
+     - ``sova_sova``
+     - register-exchange survivors and reliabilities, soft outputs
+   * - soft-output store
+     - ``sova_softout``
+     - packs 32 outputs a word, five SRAMs, drain, decisions for the fit
+
+Trellis pipeline
+~~~~~~~~~~~~~~~~
+
+Two loops bind the detector to one step a cycle. The add-compare-select
+loop runs from the decision register through the candidate select, the
+metric add, the compare and the select back to the decision and metric
+registers. The survivor loop runs from the survivor register through a
+2:1 select back to it. Neither loop holds any arithmetic of the branch
+metrics.
+
+A branch metric depends on the survivor of its predecessor, which is
+known only one cycle before the step that uses it. The branch unit
+therefore computes each metric for every value of the decisions that it
+is still waiting for, and lets those decisions select as they arrive. At
+16 states, the metric of the branch from p_x to t at step k+1 depends on
+bits b_(k-3) (bit 0 of p_x), x = b_(k-4) (decision of p_x at step k),
+y = b_(k-5) (decision at step k-1 of the predecessor of p_x), z = b_(k-6)
+(decision at step k-2) and three older survivor bits. The branch unit
+works as follows.
+
+========  ===========================================================
+cycle     work
+========  ===========================================================
+k-1       For each state q of step k-2 and both values of its
+          decision z, the 12-term tail from the bits of q, z and the
+          oldest bits needed from the survivor of q's predecessor r_z
+          (the survivor register then holds step k-3). Decision z
+          selects the tail of each q. For each of the 128 candidates
+          (t, bit 0 of p_x, x, y), D and the 8-bit error, into the
+          error register.
+k         The 128 squares, through 4:2 compressors and one
+          carry-propagate add. Decision y of step k-1 selects between
+          each pair, into 64 candidate registers.
+k+1       Add-compare-select of step k+1. Decision x of step k selects
+          the candidate of each predecessor.
+========  ===========================================================
+
+The survivors and reliabilities are updated one cycle after each
+decision, from the decision register and the metric differences, which
+are registered at the end of the add-compare-select cycle. At 8 states
+the same pipeline has 64 candidates and takes four survivor bits of r_z.
+
+Arithmetic structure
+~~~~~~~~~~~~~~~~~~~~
+
+The squarers and the fitter's accumulators keep their partial sums in
+carry-save form through 4:2 compressors and finish with one
+carry-propagate add, the structure of the iterative multiplier in the
+reference documents (Efficient asynchronous multiplier, the
+multiplier's array of 4:2 compressors). The fitter's accumulators stay
+in carry-save form and are resolved once a cycle for the prediction,
+which is four samples behind.
+
+Pass schedule
+-------------
+
+A pass is decode, kernel read, fit (when asked), write-back (when
+asked), table, detect and flush, then ``PASS_DONE``.
+
+==========================================================  ==========
+phase                                                       cycles
+==========================================================  ==========
+command decode and kernel read                              16
+fit: 2,048 samples at one a cycle, plus pipeline            2,080
+expected-sample table from the set                          40
+detect: 36,864 trellis steps                                36,864
+trellis flush and soft-output latency                       120
+pass-done status                                            8
+total (limit 39,200)                                        39,128
+==========================================================  ==========
+
+The testbench measures the pass from the edge that takes the ``PASS``
+header to the first cycle with ``sts_valid`` high for ``PASS_DONE``,
+with ``so_ready`` held high, and prints it as ``FIGURE pass_cycles N``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - count
+     - address map
+   * - capture
+     - ``fakeram_256x128`` (16.72 x 84.0 um)
+     - 9
+     - sample n in macro n / 4096, word (n mod 4096) / 16, bits
+       8l+7:8l with l = n mod 16
+   * - soft outputs
+     - ``fakeram_256x128``
+     - 5
+     - output n in word w = n / 32, macro w / 256, address w mod 256,
+       bits 4l+3:4l with l = n mod 32; the fifth macro holds words
+       1,024 to 1,151 and is half used
+   * - kernel store
+     - ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 1
+     - zone z at address z
+
+Each SRAM sits behind a wrapper (``sram_256x128``, ``sram_64x256``) that
+registers the address, write data and enables before the macro and the
+read data after it, so a read returns three cycles after its request. The
+macros have no write mask. The project's own behavioural models stand in
+for the macros in simulation.
+
+Clocking, reset and test
+------------------------
+
+There is one clock domain, ``clk``. The reset pipeline, the port
+behaviour at reset and what survives reset are given in the interface
+description. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the
+``clock_gate`` wrapper. Each gate's enable is its unit's activity ORed
+with the unit's reset copy, and its test enable is ``scan_en``. The gated
+clocks are the kernel store's macro clock, the fitter and the
+expected-sample table.
+
+Scan inserts eight balanced chains after synthesis, stitched by
+location, with every flip-flop swapped to ``SDFHx1_ASAP7_75t_R``. Every
+register uses the synchronous reset, since no scan flip-flop has an
+asynchronous one.

@@ -1,0 +1,67 @@
+# Mamore-SOVA: limits from the block implementation specification
+kind = "block"
+kit = "asap7"
+
+# Planned size about 50,000 cells; a ceiling at twice that
+cells = 100000
+
+[limits]
+# Static IR drop, each rail
+ir_drop_pct = 3.0
+
+[routing]
+# Signals on M1 to M7; M8 and M9 carry power
+top_layer = "M7"
+
+# Clock: 850 MHz in function, 100 MHz scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# Port budgets in function; named interfaces ahead of the rest
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["so_*"]
+modes = ["func"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["cmd_*", "sts_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.590]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Port budgets in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Throughput: one pass, fit then detect, from the sustained workload
+[[goal]]
+figure = "bench_pass_cycles"
+max = 39200
