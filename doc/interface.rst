@@ -403,7 +403,7 @@ Configuration registers
      - ``SO_CTRL``
      - 3:0
      - ``rel_shift``, scale of the metric difference into a reliability
-     - 6
+     - 9
    * -
      -
      - 5:4
