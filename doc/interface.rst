@@ -202,16 +202,24 @@ A header whose opcode is not in this table, or whose length differs from
 the table, is a bad command: its payload is taken and discarded, and
 error ``BAD_COMMAND`` is sent.
 
-The parser handles one command at a time, in order. It takes no new
-header until the previous command has been carried out or refused and
-its response, if any, has been queued. A command that waits (a
-``KERNEL_WRITE`` behind a pass, see below) therefore holds ``cmd_ready``
-low until it can go ahead.
+The parser handles one command at a time, in order. It takes at most
+one word every two cycles: ``cmd_ready`` is low for the cycle after each
+word that moves. It takes no new word while the response or error of an
+earlier command is still waiting to be sent or is being sent, and no new
+header until the previous command has been carried out or refused. A
+command that waits (a ``KERNEL_WRITE`` behind a pass, see below)
+therefore holds ``cmd_ready`` low until it can go ahead.
+
+A header that cuts a packet short and is itself bad gives two errors,
+``TRUNCATED`` and then ``BAD_HEADER``. The opcode field of ``TRUNCATED``
+is that of the cut packet, that of ``BAD_COMMAND`` is the header's own
+(an unknown one too), and that of ``BAD_HEADER`` is 0.
 
 ``CAPTURE``
    Arms the capture. The block takes the first 36,864 samples, in order,
    from the beats with ``smp_valid`` high at the edges after the edge that
-   takes the header. A ``CAPTURE`` while a capture is in progress starts
+   takes the header. The captured flag is set at the edge that takes the
+   last sample, and ``CAPTURE_DONE`` is queued one cycle later. A ``CAPTURE`` while a capture is in progress starts
    it again from sample 0. A ``CAPTURE`` while a pass is running or
    waiting to start is refused with ``ERROR BUSY`` and not queued. A
    capture that is accepted clears the captured flag, the decisions flag
@@ -219,7 +227,7 @@ low until it can go ahead.
    been written, the block sends ``CAPTURE_DONE`` and sets the captured
    flag. Beats that arrive while no capture is armed are dropped. Beats
    that arrive after a capture is complete are dropped and set the
-   overflow flag.
+   overflow flag, during a pass too.
 
 ``PASS``
    Starts a pass on the captured samples with the coefficient set of the
@@ -241,8 +249,11 @@ low until it can go ahead.
    An accepted pass waits until the soft-output drain of the previous
    pass is complete, because it would overwrite soft outputs that the
    decoder has not read and the decisions that its own fit uses. While it
-   waits it counts as running for every other rule. When the pass has
-   written its last soft output, the block sends ``PASS_DONE``.
+   waits it counts as running for every other rule. The pass reads its
+   set from the kernel store once it starts. When the pass has written
+   its last soft output, the block sends ``PASS_DONE``. If the
+   ``PASS_DONE`` of an earlier pass is still waiting to be sent, the pass
+   counts as running until that packet has gone.
 
 ``KERNEL_WRITE``
    Writes a coefficient set to the zone. The 252 bits of the set are the
@@ -262,10 +273,10 @@ low until it can go ahead.
 
 ``CONFIG_WRITE`` and ``CONFIG_READ``
    Write or read one configuration register. An unknown register number
-   gives ``ERROR BAD_COMMAND``. A write takes effect at the start of the
-   next pass: a pass copies every field when it starts and keeps its
-   copy to the end, so a write during a pass never changes that pass. A
-   read returns the register as last written.
+   gives ``ERROR BAD_COMMAND``. A write takes effect at the next pass: a
+   pass copies every field when its ``PASS`` command is accepted and
+   keeps its copy to the end, so a write while a pass waits or runs never
+   changes that pass. A read returns the register as last written.
 
 ``STATUS_READ``
    Returns the flags below in ``STATUS``.
@@ -381,7 +392,10 @@ Status packets
 Status packets never interleave. When several are ready at once they go
 in this order: ``RESET``, the response or error of the current command,
 ``PASS_DONE``, ``CAPTURE_DONE``. The block queues at most one of each
-kind, and the parser waits while its response cannot be queued.
+kind, and the parser waits while its response cannot be queued. A second
+``CAPTURE_DONE`` while one is still queued is merged with it. The
+``STATUS`` flags are sampled when the response is queued. ``sts_data``
+and ``so_data`` hold their last value while valid is low.
 
 Configuration registers
 -----------------------

@@ -200,19 +200,26 @@ works as follows.
 ========  ===========================================================
 cycle     work
 ========  ===========================================================
-k-1       For each state q of step k-2 and both values of its
+k-2       For each state q of step k-2 and both values of its
           decision z, the 12-term tail from the bits of q, z and the
           oldest bits needed from the survivor of q's predecessor r_z
-          (the survivor register then holds step k-3). Decision z
-          selects the tail of each q. For each of the 128 candidates
-          (t, bit 0 of p_x, x, y), D and the 8-bit error, into the
-          error register.
+          after step k-3. That survivor is not registered yet, so its
+          bits are taken from r_z's decision of step k-3 and the
+          survivors of r_z's predecessors. The tails stay in carry-save
+          form, with 8y folded into the same tree.
+k-1       Decision z selects the tail of each q. For each of the 128
+          candidates (t, bit 0 of p_x, x, y), the pattern's table entry
+          is subtracted, the sum resolved, and the 8-bit error saturated
+          into the error register.
 k         The 128 squares, through 4:2 compressors and one
           carry-propagate add. Decision y of step k-1 selects between
           each pair, into 64 candidate registers.
 k+1       Add-compare-select of step k+1. Decision x of step k selects
           the candidate of each predecessor.
 ========  ===========================================================
+
+The tail depends only on the three oldest bits of q and on z, so 16 tail
+trees serve both sizes.
 
 The survivors and reliabilities are updated one cycle after each
 decision, from the decision register and the metric differences, which

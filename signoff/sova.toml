@@ -1,0 +1,31 @@
+# Mamore-SOVA sign-off configuration
+include = "signoff/sova.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sova_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sova_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains are stitched after synthesis"
