@@ -42,8 +42,21 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=commands",
+      "+test=errors",
+      "+test=capture",
+      "+test=kernel",
+      "+test=reset_packet",
+      "+test=reset_traffic",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=reset_min +seed=3"
+    ],
+    "defines": {
+      "SOVA_CASE_DIR": "\"tests/cases/s8\""
+    }
   },
   "spec": "doc/specification.rst",
   "model": "model/sova_model.py",

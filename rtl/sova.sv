@@ -57,6 +57,10 @@ module sova #(
   logic        status_valid;
   logic [31:0] status_word;
   logic        status_skid_valid;
+  logic        status_skid_response;
+  logic        sts_response;
+  logic        status_response;
+  logic        response_on_link;
   logic [31:0] status_skid_data;
   logic        beat_space;
   logic        beat_valid;
@@ -197,19 +201,26 @@ module sova #(
     if (!rst_n) begin
       sts_valid <= 1'b0;
       sts_data <= '0;
+      sts_response <= 1'b0;
       status_skid_valid <= 1'b0;
       status_skid_data <= '0;
+      status_skid_response <= 1'b0;
     end else if (!sts_valid || sts_ready) begin
       sts_valid <= status_skid_valid | status_valid;
-      sts_data <= status_skid_valid ? status_skid_data : status_word;
+      if (status_skid_valid || status_valid) begin
+        sts_data <= status_skid_valid ? status_skid_data : status_word;
+        sts_response <= status_skid_valid ? status_skid_response : status_response;
+      end
       status_skid_valid <= 1'b0;
     end else if (status_valid) begin
       status_skid_valid <= 1'b1;
       status_skid_data <= status_word;
+      status_skid_response <= status_response;
     end
   end
 
   assign status_space = ~status_skid_valid;
+  assign response_on_link = (sts_valid & sts_response) | (status_skid_valid & status_skid_response);
 
   // Soft-output port with a skid register
   always_ff @(posedge clk) begin
@@ -224,9 +235,11 @@ module sova #(
       beat_skid_data <= '0;
     end else if (!so_valid || so_ready) begin
       so_valid <= beat_skid_valid | beat_valid;
-      so_first <= beat_skid_valid ? beat_skid_first : beat_valid & beat_first;
-      so_last <= beat_skid_valid ? beat_skid_last : beat_valid & beat_last;
-      so_data <= beat_skid_valid ? beat_skid_data : beat_data;
+      if (beat_skid_valid || beat_valid) begin
+        so_first <= beat_skid_valid ? beat_skid_first : beat_first;
+        so_last <= beat_skid_valid ? beat_skid_last : beat_last;
+        so_data <= beat_skid_valid ? beat_skid_data : beat_data;
+      end
       beat_skid_valid <= 1'b0;
     end else if (beat_valid) begin
       beat_skid_valid <= 1'b1;
@@ -248,7 +261,9 @@ module sova #(
     .command_word      (command_word),
     .command_ready_next(command_ready_next),
     .status_space      (status_space),
+    .response_on_link  (response_on_link),
     .status_valid      (status_valid),
+    .status_response   (status_response),
     .status_word       (status_word),
     .capture_request   (capture_request),
     .capture_busy      (capture_busy),

@@ -9,7 +9,9 @@ module sova_packet (
   output logic         command_ready_next,
 
   input  logic         status_space,
+  input  logic         response_on_link,
   output logic         status_valid,
+  output logic         status_response,
   output logic [31:0]  status_word,
 
   output logic         capture_request,
@@ -253,11 +255,12 @@ module sova_packet (
   assign pass_fit = fields[6];
   assign pass_writeback = fields[7];
 
-  // Take the next word only when it can be handled at once
+  // Take the next word only when it can be handled at once and no response is queued or on the link
   assign command_ready_next = ~reset
                             & ((parse_next == PARSE_IDLE) | (parse_next == PARSE_PAYLOAD))
-                            & ~(response_valid & ~response_clear)
-                            & ~response_load;
+                            & ~response_valid
+                            & ~response_load
+                            & ~response_on_link;
 
   // Parser registers
   always_ff @(posedge clk) begin
@@ -455,6 +458,7 @@ module sova_packet (
 
   assign send_end = status_valid & (send_index == send_length);
   assign status_valid = sending & status_space;
+  assign status_response = send_kind == SEND_RESPONSE;
 
   // Form the status word
   assign set_words = {27'd0, set_buffer};
