@@ -87,7 +87,11 @@ module sova_capture (
         overflow <= 1'b0;
         beat_count <= '0;
       end else if (delay_valid_2 && capturing) begin
-        capture_word[32*beat_count[1:0] +: 32] <= delay_data_2;
+        for (int beat = 0; beat < 4; beat++) begin
+          if (beat_count[1:0] == 2'(beat)) begin
+            capture_word[32*beat +: 32] <= delay_data_2;
+          end
+        end
         beat_count <= beat_count + 14'd1;
         write_pending <= &beat_count[1:0];
         write_last <= beat_count == LAST_BEAT;

@@ -79,7 +79,11 @@ module sova_softout (
       write_pending <= soft_valid & (&pack_lane);
       write_final <= soft_valid & soft_last;
       if (soft_valid) begin
-        pack_word[4*pack_lane +: 4] <= soft_value;
+        for (int lane = 0; lane < 32; lane++) begin
+          if (pack_lane == 5'(lane)) begin
+            pack_word[4*lane +: 4] <= soft_value;
+          end
+        end
         pack_lane <= pack_lane + 5'd1;
       end
       if (write_pending) begin
@@ -119,7 +123,11 @@ module sova_softout (
     if (reset) begin
       buffer_data <= '0;
     end else if (drain_return[2]) begin
-      buffer_data[buffer_tail] <= macro_data[drain_macro[2]];
+      for (int slot = 0; slot < BUFFER_WORDS; slot++) begin
+        if (buffer_tail == 2'(slot)) begin
+          buffer_data[slot] <= macro_data[drain_macro[2]];
+        end
+      end
     end
   end
 
