@@ -6,7 +6,8 @@ block implementation specification and the plan, and a second time by
 working cases through the plan and the requirements. Each finding below
 gives the failing case, its severity, the fix now in the design, and the
 test or run that covers it. The last column says whether that cover has
-run and passed, and on which run.
+run and passed, and on which run or commit. A state of part means
+that some of the cover has passed and the rest has not run.
 
 First review
 ------------
@@ -30,9 +31,10 @@ First review
        z, errors for all 128 candidates, squares, and the decisions
        select as they arrive (specification, Trellis pipeline). The
        error is saturated to 8 bits before the square.
-     - bench run ``workload`` bit-exact against the model; placed timing
-       of the loop paths at SS
-     - open
+     - ``workload`` bit-exact (commit 532d3fb); placed at 8 states
+       with -0.056 ns worst slack at SS, loop paths inside it (run
+       place-8); open: timing at sign-off
+     - part
    * - R2
      - With ``scan_en`` = 1 by case analysis in ``shift``, OpenSTA
        passes no edge through the clock gates and gated registers go
@@ -40,8 +42,9 @@ First review
      - blocking
      - ``scan_en`` is 0 by case analysis only in ``func``, and free in
        ``shift`` and in the flow's constraints.
-     - ``signoff`` timing in ``shift`` at SS and FF; scan shift
-       simulation
+     - the early constraint checks pass in both modes (run
+       place-8); slack in ``shift`` and the scan shift simulation need
+       the clock tree
      - open
    * - R3
      - A gate's enable is unknown or 0 at power-up, so registers behind
@@ -49,9 +52,9 @@ First review
      - blocking
      - Each unit's reset copy is ORed into its gates' enables; the
        minimum reset length counts to the last unit's copy (3 edges).
-     - four-state Icarus run; bench run ``reset_min``; gate-level runs
+     - four-state run and ``reset_min``; open: gate-level runs
        from random starts
-     - open
+     - part
    * - R4
      - A capture command waited behind a stalled drain while the front
        end streamed the sector, which was lost without an error.
@@ -59,8 +62,8 @@ First review
      - Capture starts at once when no pass runs, is refused during a
        pass, takes the first 36,864 samples after the command, and
        flags samples past the end.
-     - bench run ``capture``
-     - open
+     - ``capture`` (commit 532d3fb)
+     - passed
    * - R5
      - Nothing loaded the kernel store, so pass 1 read unknown
        contents.
@@ -68,8 +71,8 @@ First review
      - ``KERNEL_WRITE`` and ``KERNEL_READ`` commands, with a write to a
        running or waiting pass's zone held until that pass is done with
        the store.
-     - bench runs ``workload`` and ``kernel``
-     - open
+     - ``workload`` and ``kernel`` (commit 532d3fb)
+     - passed
    * - R6
      - A reset of the block alone in mid-packet left the next word
        parsed as a header, a cut status packet was completed by the
@@ -78,16 +81,18 @@ First review
      - Headers carry a marker, a length and parity, and bit 31 marks
        every header; the parser resynchronizes; ``RESET`` is the first
        status after reset; a word at the first reset edge completes.
-     - bench run ``reset_packet``
-     - open
+     - ``reset_packet``, ``reset_traffic`` and ``reset_min``
+       (commit 532d3fb)
+     - passed
    * - R7
      - At 8 states the 52% outline is about 326 x 163 um, under the
        170 um that two overlapping 84 um macro rows need.
      - serious
      - The two macro rows never overlap in x; the floorplan derives the
        pin channels from the outline and fails under 10 um.
-     - the floorplan stage and the CI floorplan check
-     - open
+     - channels of 15.98 um at the 363.4 x 181.7 um outline,
+       floorplan check (run place-8)
+     - passed
    * - R8
      - ``macro_mw`` is added to each SRAM's Liberty power, so 3 mW
        entered there counts about 5.4 mW.
@@ -95,8 +100,7 @@ First review
      - ``macro_mw`` is the stated figure less the Liberty power at the
        workload, the kernel store's clock is gated, and a script checks
        each SRAM's total.
-     - ``signoff`` power and ir, and the per-SRAM power script (first
-       full pass)
+     - needs the routed design
      - open
    * - R9
      - The trial fitter region lay under the capture row, and the
@@ -104,8 +108,8 @@ First review
      - minor
      - The capture row is packed to the west, the kernel store is turned
        MY, and the fitter lies east of and below it.
-     - the floorplan picture and the CI floorplan check
-     - open
+     - floorplan picture and check (run place-8)
+     - passed
 
 Second review
 -------------
@@ -130,8 +134,8 @@ Second review
        held, ``CAPTURE_DONE`` and the ``STATUS`` flags report it, and a
        pass that waits for the drain counts as running for the capture
        and kernel-write rules.
-     - bench runs ``commands`` and ``kernel``
-     - open
+     - ``commands`` and ``kernel`` (commit 532d3fb)
+     - passed
    * - C2
      - A controller reset after three words of a kernel-write payload
        sent a pass command that the parser took as coefficients, and a
@@ -140,20 +144,20 @@ Second review
      - Bit 31 is 1 in every header and 0 in every payload word, in both
        directions; a header always starts a new packet and the cut one
        is discarded with ``TRUNCATED``. The set takes nine payload words.
-     - bench runs ``errors`` and ``reset_packet``
-     - open
+     - ``errors`` and ``reset_packet`` (commit 532d3fb)
+     - passed
    * - C3
      - With only valid, data and ready on ``so_``, a reset of either side
        in mid-codeword misaligned every later codeword.
      - serious
      - ``so_first`` marks beat 0 of each codeword.
-     - bench runs ``workload`` and ``reset_traffic``
-     - open
+     - ``workload`` and ``reset_traffic`` (commit 532d3fb)
+     - passed
    * - C4
      - A configuration write during a pass changed the reliability
        scale for the rest of the codeword.
      - moderate
      - Every configuration field is copied at pass start and takes
        effect at the next pass.
-     - bench run ``commands``
-     - open
+     - ``commands`` and ``capture`` (commit 532d3fb)
+     - passed
