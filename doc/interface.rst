@@ -458,8 +458,9 @@ that make them usable do not: after a reset no capture is held, no
 decisions are held, the configuration registers return to their reset
 values, and every pointer and handshake is cleared.
 
-Hold ``rst_n`` low for at least 3 rising edges. The ready and valid
-registers of every port take ``rst_n`` directly. The rest of the block
+Hold ``rst_n`` low for at least 3 rising edges. The ready, valid and
+data registers of the ``so_``, ``cmd_`` and ``sts_`` links take ``rst_n``
+directly. The sample input register takes the capture unit's copy. The rest of the block
 takes a registered copy (``reset_q``), and each unit takes a registered
 copy of that, so a unit sees reset two edges after ``rst_n``. The minimum
 is that depth plus one edge. Every clock gate is held open while its

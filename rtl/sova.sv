@@ -138,14 +138,18 @@ module sova #(
   logic [TABLE_WIDTH-1:0] expected_table;
 
   // Trellis core
-  logic                       restart;
-  logic                       candidate_valid;
+  logic                       restart_next;
+  logic [NUM_STATES-1:0]      candidate_active;
   logic                       candidate_emit;
   logic                       candidate_last;
   logic [CANDIDATE_WIDTH-1:0] candidate;
-  logic [NUM_STATES-1:0]      decision;
+  logic [NUM_STATES-1:0]      decision_tail;
+  logic [NUM_STATES-1:0]      decision_error;
+  logic [2*NUM_STATES-1:0]    decision_square;
+  logic [NUM_STATES-1:0]      decision_survivor;
+  logic [3*NUM_STATES-1:0]    decision_reliability;
   logic [NUM_STATES*18-1:0]   metric_diff;
-  logic                       decision_valid;
+  logic [4*NUM_STATES-1:0]    survivor_active;
   logic                       decision_emit;
   logic                       decision_last;
   logic [SURVIVOR_WIDTH-1:0]  survivor_bits;
@@ -171,8 +175,10 @@ module sova #(
   (* keep *) always_ff @(posedge clk) reset_sova <= reset_q;
 
   // Sample input registers
+  // These take the capture unit's reset copy, not rst_n: no capture is armed
+  // until a command follows the reset, so beats in those cycles are dropped anyway.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_capture) begin
       smp_valid_q <= 1'b0;
       smp_data_q <= '0;
     end else begin
@@ -423,55 +429,61 @@ module sova #(
   sova_branch #(
     .NUM_STATES(NUM_STATES)
   ) u_branch (
-    .clk            (clk),
-    .reset          (reset_branch),
-    .sample_valid   (sample_valid),
-    .sample_first   (sample_first),
-    .sample         (sample),
-    .expected_table (expected_table),
-    .coeffs         (coeffs),
-    .decision       (decision),
-    .survivor_bits  (survivor_bits),
-    .restart        (restart),
-    .candidate_valid(candidate_valid),
-    .candidate_emit (candidate_emit),
-    .candidate_last (candidate_last),
-    .candidate      (candidate)
+    .clk             (clk),
+    .reset           (reset_branch),
+    .sample_valid    (sample_valid),
+    .sample_first    (sample_first),
+    .sample          (sample),
+    .expected_table  (expected_table),
+    .coeffs          (coeffs),
+    .decision_tail   (decision_tail),
+    .decision_error  (decision_error),
+    .decision_square (decision_square),
+    .survivor_bits   (survivor_bits),
+    .restart_next    (restart_next),
+    .candidate_active(candidate_active),
+    .candidate_emit  (candidate_emit),
+    .candidate_last  (candidate_last),
+    .candidate       (candidate)
   );
 
   sova_acs #(
     .NUM_STATES(NUM_STATES)
   ) u_acs (
-    .clk            (clk),
-    .reset          (reset_acs),
-    .restart        (restart),
-    .candidate_valid(candidate_valid),
-    .candidate_emit (candidate_emit),
-    .candidate_last (candidate_last),
-    .candidate      (candidate),
-    .decision       (decision),
-    .metric_diff    (metric_diff),
-    .decision_valid (decision_valid),
-    .decision_emit  (decision_emit),
-    .decision_last  (decision_last)
+    .clk                 (clk),
+    .reset               (reset_acs),
+    .restart_next        (restart_next),
+    .candidate_active    (candidate_active),
+    .candidate_emit      (candidate_emit),
+    .candidate_last      (candidate_last),
+    .candidate           (candidate),
+    .decision_tail       (decision_tail),
+    .decision_error      (decision_error),
+    .decision_square     (decision_square),
+    .decision_survivor   (decision_survivor),
+    .decision_reliability(decision_reliability),
+    .metric_diff         (metric_diff),
+    .survivor_active     (survivor_active),
+    .decision_emit       (decision_emit),
+    .decision_last       (decision_last)
   );
 
   sova_sova #(
     .NUM_STATES(NUM_STATES)
   ) u_sova (
-    .clk           (clk),
-    .reset         (reset_sova),
-    .restart       (restart),
-    .rel_shift     (rel_shift),
-    .decision      (decision),
-    .metric_diff   (metric_diff),
-    .decision_valid(decision_valid),
-    .decision_emit (decision_emit),
-    .decision_last (decision_last),
-    .survivor_bits (survivor_bits),
-    .soft_valid    (soft_valid),
-    .soft_value    (soft_value),
-    .soft_last     (soft_last)
+    .clk                 (clk),
+    .reset               (reset_sova),
+    .rel_shift           (rel_shift),
+    .decision_survivor   (decision_survivor),
+    .decision_reliability(decision_reliability),
+    .metric_diff         (metric_diff),
+    .survivor_active     (survivor_active),
+    .decision_emit       (decision_emit),
+    .decision_last       (decision_last),
+    .survivor_bits       (survivor_bits),
+    .soft_valid          (soft_valid),
+    .soft_value          (soft_value),
+    .soft_last           (soft_last)
   );
 
 endmodule

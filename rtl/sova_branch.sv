@@ -10,10 +10,12 @@ module sova_branch #(
     input  logic [7:0]                                     sample,
     input  logic [2*NUM_STATES*12-1:0]                     expected_table,
     input  logic [251:0]                                   coeffs,
-    input  logic [NUM_STATES-1:0]                          decision,
+    input  logic [NUM_STATES-1:0]                          decision_tail,
+    input  logic [NUM_STATES-1:0]                          decision_error,
+    input  logic [2*NUM_STATES-1:0]                        decision_square,
     input  logic [NUM_STATES*(7-$clog2(NUM_STATES))-1:0]   survivor_bits,
-    output logic                                           restart,
-    output logic                                           candidate_valid,
+    output logic                                           restart_next,
+    output logic [NUM_STATES-1:0]                          candidate_active,
     output logic                                           candidate_emit,
     output logic                                           candidate_last,
     output logic [4*NUM_STATES*15-1:0]                     candidate
@@ -31,6 +33,7 @@ module sova_branch #(
     // Step sequencer
 
     logic        start;
+    logic        restart;
     logic        running;
     logic [15:0] step;
     logic [7:0]  step_sample;
@@ -40,6 +43,7 @@ module sova_branch #(
     logic [7:0]  ahead_sample;
 
     assign start = sample_valid & sample_first;
+    assign restart_next = start & ~reset;
 
     // Count the steps of a pass and feed zeros after the last sample
     always_ff @(posedge clk) begin
@@ -176,9 +180,9 @@ module sova_branch #(
         for (genvar j = 0; j < 4; j++) begin : g_known
             assign path[j] = 1'((u >> (3 - j)) & 1);
         end
-        assign path[4] = decision[ORIGIN];
+        assign path[4] = decision_tail[ORIGIN];
         for (genvar j = 1; j < OLD_BITS; j++) begin : g_old
-            assign path[4+j] = decision[ORIGIN] ? survivor_bits[OLD_BITS*FROM1+j-1] : survivor_bits[OLD_BITS*FROM0+j-1];
+            assign path[4+j] = path[4] ? survivor_bits[OLD_BITS*FROM1+j-1] : survivor_bits[OLD_BITS*FROM0+j-1];
         end
 
         // Gate 2h_i by a_i = -1 and 2g_i by a_i != a_(i+1)
@@ -262,13 +266,14 @@ module sova_branch #(
     // Select the tail of each state q by its decision z
     for (genvar q = 0; q < NUM_STATES; q++) begin : g_choose
         localparam int PAIR = 2 * (q % 8);
-        assign tail_chosen[q] = decision[q] ? tail_pair[PAIR+1] : tail_pair[PAIR];
+        assign tail_chosen[q] = decision_error[q] ? tail_pair[PAIR+1] : tail_pair[PAIR];
     end
 
     // Candidate e = (t, bit 0 of p_x, x, y) has pattern e >> 2 and q = e mod NUM_STATES
     for (genvar e = 0; e < ERRORS; e++) begin : g_error
         localparam int PATTERN = e / 4;
 
+        logic [15:0] expected;
         logic [15:0] partial_sum;
         logic [15:0] partial_carry;
         logic        fits;
@@ -279,16 +284,16 @@ module sova_branch #(
         /* verilator lint_on UNUSEDSIGNAL */
 
         // Subtract T[P] as its complement plus one
-        compressor_4to2 #(
-            .WIDTH(16)
-        ) u_subtract (
-            .in0  (tail_chosen[e%NUM_STATES][0]),
-            .in1  (tail_chosen[e%NUM_STATES][1]),
-            .in2  (~{{4{expected_table[12*PATTERN+11]}}, expected_table[12*PATTERN+:12]}),
-            .in3  (16'd1),
-            .sum  (partial_sum),
-            .carry(partial_carry)
-        );
+        // One row of full adders is enough for three operands. The +1 takes
+        // the free bit 0 of the carry row.
+        assign expected = ~{{4{expected_table[12*PATTERN+11]}}, expected_table[12*PATTERN+:12]};
+        assign partial_sum = tail_chosen[e%NUM_STATES][0] ^ tail_chosen[e%NUM_STATES][1] ^ expected;
+        assign partial_carry[0] = 1'b1;
+        for (genvar i = 1; i < 16; i++) begin : g_carry
+            localparam int LOWER = i - 1;
+
+            assign partial_carry[i] = (tail_chosen[e%NUM_STATES][0][LOWER] & tail_chosen[e%NUM_STATES][1][LOWER]) | (tail_chosen[e%NUM_STATES][0][LOWER] & expected[LOWER]) | (tail_chosen[e%NUM_STATES][1][LOWER] & expected[LOWER]);
+        end
 
         assign difference = partial_sum + partial_carry;
         assign fits = difference[15:9] == {7{difference[15]}};
@@ -329,20 +334,33 @@ module sova_branch #(
 
     // Candidate c = (t, bit 0 of p_x, x) takes y from the decision of c mod NUM_STATES
     for (genvar c = 0; c < CANDIDATES; c++) begin : g_select
-        assign candidate_next[c] = decision[c%NUM_STATES] ? square[2*c+1][14:0] : square[2*c][14:0];
+        localparam int COPY = c / (2 * NUM_STATES);
+
+        assign candidate_next[c] = decision_square[NUM_STATES*COPY+c%NUM_STATES] ? square[2*c+1][14:0] : square[2*c][14:0];
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
             candidate <= '0;
-            candidate_valid <= 1'b0;
             candidate_emit <= 1'b0;
             candidate_last <= 1'b0;
         end else begin
             candidate <= candidate_next;
-            candidate_valid <= error_valid & ~restart;
             candidate_emit <= error_emit & ~restart;
             candidate_last <= error_last & ~restart;
+        end
+    end
+
+    // Register the ACS enable once for each state
+    // It is set one cycle ahead, so that it is high exactly when the candidates
+    // are valid and no restart is pending.
+    for (genvar t = 0; t < NUM_STATES; t++) begin : g_active
+        (* keep *) always_ff @(posedge clk) begin
+            if (reset) begin
+                candidate_active[t] <= 1'b0;
+            end else begin
+                candidate_active[t] <= error_valid & ~restart & ~start;
+            end
         end
     end
 
