@@ -327,8 +327,10 @@ module sova_branch #(
         squarer #(
             .WIDTH(8)
         ) u_squarer (
-            .value (magnitude),
-            .square(square[e])
+            .value       (magnitude),
+            .square      (square[e]),
+            .square_sum  (),
+            .square_carry()
         );
     end
 

@@ -89,8 +89,10 @@ module sova_fitter (
     logic                             magnitude_valid;
     logic                             magnitude_last;
 
-    logic [23:0]            square;
-    logic [23:0]            square_q;
+    logic [23:0]            square_sum;
+    logic [23:0]            square_carry;
+    logic [23:0]            square_sum_q;
+    logic [23:0]            square_carry_q;
     logic                   square_valid;
     logic                   square_last;
 
@@ -319,18 +321,24 @@ module sova_fitter (
     end
 
     // Square the error
+    // The square stays in carry-save form: its carry-propagate add would not fit
+    // in the cycle, and the accumulator takes both rows at once.
     squarer #(.WIDTH(12)) u_squarer (
-        .value  (magnitude),
-        .square (square)
+        .value       (magnitude),
+        .square      (),
+        .square_sum  (square_sum),
+        .square_carry(square_carry)
     );
 
     always_ff @(posedge fitter_clk) begin
         if (reset | load) begin
-            square_q <= '0;
+            square_sum_q <= '0;
+            square_carry_q <= '0;
             square_valid <= 1'b0;
             square_last <= 1'b0;
         end else begin
-            square_q <= square;
+            square_sum_q <= square_sum;
+            square_carry_q <= square_carry;
             square_valid <= magnitude_valid;
             square_last <= magnitude_last;
         end
@@ -340,8 +348,8 @@ module sova_fitter (
     compressor_4to2 #(.WIDTH(POWER_WIDTH)) u_power (
         .in0   (power_sum),
         .in1   (power_carry),
-        .in2   ({{(POWER_WIDTH - 24){1'b0}}, square_q}),
-        .in3   ({POWER_WIDTH{1'b0}}),
+        .in2   ({{(POWER_WIDTH - 24){1'b0}}, square_sum_q}),
+        .in3   ({{(POWER_WIDTH - 24){1'b0}}, square_carry_q}),
         .sum   (next_power_sum),
         .carry (next_power_carry)
     );

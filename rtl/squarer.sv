@@ -4,7 +4,9 @@ module squarer #(
     parameter int WIDTH = 8
 ) (
     input  logic [WIDTH-1:0]   value,
-    output logic [2*WIDTH-1:0] square
+    output logic [2*WIDTH-1:0] square,
+    output logic [2*WIDTH-1:0] square_sum,
+    output logic [2*WIDTH-1:0] square_carry
 );
 
     localparam int OUT = 2 * WIDTH;
@@ -50,7 +52,9 @@ module squarer #(
         end
     end
 
-    // Resolve the last two rows
-    assign square = rows[2*ROWS-4] + rows[2*ROWS-3];
+    // Resolve the last two rows, and offer them unresolved too
+    assign square_sum = rows[2*ROWS-4];
+    assign square_carry = rows[2*ROWS-3];
+    assign square = square_sum + square_carry;
 
 endmodule
