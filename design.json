@@ -52,7 +52,8 @@
       "+test=reset_traffic",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=reset_min +seed=3"
+      "+test=reset_min +seed=3",
+      "+test=kernel_order"
     ],
     "defines": {
       "SOVA_CASE_DIR": "\"tests/cases/s8\""

@@ -169,6 +169,20 @@ Runs
      - The responses delivered before the reset, ``RESET``, the packet
        that was in flight, the register reset values and the kernel sets
        are all checked.
+   * - ``kernel_order``
+     - ``KERNEL_READ`` and ``KERNEL_WRITE`` of a second zone timed to
+       reach the kernel store in the cycle of the pass's own access: a
+       read straight after a ``PASS`` header, a read and a write whose
+       last word moves at the edge that takes the last beat of the drain
+       that a pass waits for, and a read at the write-back of a pass with
+       fit and write-back. The edges are aimed from the design's latency,
+       and the run fails if a word or the last beat misses its edge.
+     - R5, C1
+     - Every ``KERNEL_DATA`` holds the second zone's set as last written,
+       and after a reset in pass 2 the pass's zone holds the fitted set.
+       A pass without fit on a zone that holds the fitted set matches the
+       vector of pass 2, pass 1 matches its own, and so do the first
+       beats of pass 2.
 
 Four-state reset check
 ----------------------

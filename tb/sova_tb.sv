@@ -56,6 +56,12 @@ module sova_tb;
   localparam int FIT_SAMPLES = 2048;
   localparam int RESET_EDGES = 3;
 
+  // Edges from a command's last word to the drain's last beat, and from that
+  // beat to a KERNEL_READ header, at which the command meets the pass in the
+  // kernel store. They are aimed from the design's latency, not the interface.
+  localparam int SET_READ_EDGE = 0;
+  localparam int WRITE_BACK_EDGE = 2066;
+
   // Expected soft-output streams
   localparam int VECTOR_PASS1 = 1;
   localparam int VECTOR_PASS2 = 2;
@@ -1578,6 +1584,106 @@ module sova_tb;
     expect_quiet(200, "after the reset in the fit");
   endtask
 
+  // Hold the last beat of a drain, then release it at a chosen edge
+  task automatic hold_last_beat();
+    wait_beat(SO_BEATS - 1);
+    so_ready_manual = 1'b1;
+    so_ready = 1'b0;
+  endtask
+
+  task automatic release_last_beat(input longint edge_number, input string what);
+    wait_until_cycle(edge_number - 1);
+    so_ready = 1'b1;
+    wait_drains(drains_done + 1, 10);
+    so_ready_manual = 1'b0;
+    if (drain_done_cycle != edge_number)
+      fail($sformatf("%s: last beat taken at edge %0d, aimed at %0d", what, drain_done_cycle, edge_number));
+  endtask
+
+  // Command accesses to the kernel store against the pass's own
+  task automatic run_kernel_order();
+    int other;
+    int fitted_zone;
+    logic [251:0] other_set;
+    logic [251:0] new_set;
+    logic [319:0] write_packet;
+    logic [319:0] done_packet;
+    longint aim;
+    begin_run(100000);
+    other = (zone + 1) % 64;
+    fitted_zone = (zone + 2) % 64;
+    other_set = random_set();
+    new_set = random_set();
+    kernel_write_original();
+    kernel_write(other, other_set);
+    kernel_write(fitted_zone, packet_set(pass2_kernel_packet));
+    capture_sector(0);
+
+    // Detect with the fitted set, which gives the soft outputs of pass 2
+    say($sformatf("pass on the fitted set with a KERNEL_READ of zone %0d straight after its header", other));
+    start_pass(fitted_zone, 1'b0, 1'b0, VECTOR_PASS2);
+    send_word(make_header(OP_KERNEL_READ, 0, other), "KERNEL_READ after the PASS header");
+    expect_packet("KERNEL_DATA after the PASS header", kernel_data_packet(other, other_set), response_limit);
+
+    say("pass 1 waits for the last beat of the pass on the fitted set");
+    hold_last_beat();
+    done_packet = '0;
+    done_packet[31:0] = make_header(ST_PASS_DONE, 2, fitted_zone);
+    expect_pass_done(done_packet, "PASS_DONE of the pass on the fitted set");
+    start_pass(zone, 1'b0, 1'b0, VECTOR_PASS1);
+    status_read(CAPTURED | DECISIONS | WAITING | DRAINING, "STATUS with pass 1 waiting");
+
+    // Release the beat as the read is taken, so that both reach the store in one cycle
+    say($sformatf("KERNEL_READ of zone %0d against the set read of pass 1", other));
+    aim = cycle + 2;
+    wait_until_cycle(aim - 1);
+    queue_word(make_header(OP_KERNEL_READ, 0, other));
+    release_last_beat(aim + SET_READ_EDGE, "set read of pass 1");
+    wait_command_sent(response_limit, "KERNEL_READ against the set read");
+    if (command_header_edge != aim)
+      fail($sformatf("KERNEL_READ taken at edge %0d, aimed at %0d", command_header_edge, aim));
+    expect_packet("KERNEL_DATA against the set read", kernel_data_packet(other, other_set), response_limit);
+
+    say("pass 2 waits for the last beat of pass 1");
+    hold_last_beat();
+    expect_pass_done(pass1_done_packet, "PASS_DONE of pass 1");
+    send_packet(config_pass2_so_packet, "CONFIG_WRITE of SO_CTRL before pass 2");
+    send_packet(config_pass2_fit_packet, "CONFIG_WRITE of FIT_CTRL before pass 2");
+    start_pass(zone, 1'b1, 1'b1, VECTOR_PASS2);
+
+    // Send the write but its last word, then release the beat as that word is taken
+    say($sformatf("KERNEL_WRITE of zone %0d against the set read of pass 2", other));
+    write_packet = set_packet(make_header(OP_KERNEL_WRITE, 9, other), new_set, 27'(random32()));
+    for (int w = 0; w < 9; w++)
+      queue_word(write_packet[32*w +: 32]);
+    wait_command_sent(response_limit, "KERNEL_WRITE before its last word");
+    wait_cycles(4);
+    aim = cycle + 2;
+    wait_until_cycle(aim - 1);
+    queue_word(write_packet[32*9 +: 32]);
+    release_last_beat(aim + SET_READ_EDGE, "set read of pass 2");
+    wait_command_sent(response_limit, "last word of the KERNEL_WRITE");
+    if (command_move_edge != aim)
+      fail($sformatf("last word of the KERNEL_WRITE taken at edge %0d, aimed at %0d", command_move_edge, aim));
+    zone_sets[other] = new_set;
+
+    // Offer a read at the write-back, a fixed time after the pass starts
+    say($sformatf("KERNEL_READ of zone %0d against the write-back of pass 2", other));
+    aim = drain_done_cycle + WRITE_BACK_EDGE;
+    wait_until_cycle(aim - 1);
+    send_word(make_header(OP_KERNEL_READ, 0, other), "KERNEL_READ against the write-back");
+    if (command_header_edge != aim)
+      fail($sformatf("KERNEL_READ taken at edge %0d, aimed at %0d", command_header_edge, aim));
+    expect_packet("KERNEL_DATA against the write-back", kernel_data_packet(other, new_set), response_limit);
+    wait_beat(8);
+
+    say("both zones after a reset in pass 2");
+    reset_now();
+    send_word(make_header(OP_KERNEL_READ, 0, zone), "KERNEL_READ");
+    expect_packet("KERNEL_DATA after write-back", pass2_kernel_packet, response_limit);
+    kernel_read(other, new_set);
+  endtask
+
   // Reset at each word of a command packet
   task automatic reset_in_command(input int opcode, input int word_index, input bit early, input int spare);
     logic [319:0] packet;
@@ -2045,6 +2151,7 @@ module sova_tb;
       "reset_packet": selected = 7;
       "reset_traffic": selected = 8;
       "reset_min": selected = 9;
+      "kernel_order": selected = 10;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -2103,6 +2210,12 @@ module sova_tb;
   initial begin
     wait (selected == 9);
     run_reset_min();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 10);
+    run_kernel_order();
     finish_run();
   end
 
