@@ -28,7 +28,7 @@ EXTREME_ZONE = 63
 STRESS_REL_SHIFT = 7
 STRESS2_REL_SHIFT = 10
 STRESS_MU_SHIFT = 3
-STRESS_SET = [224, 224, 0, 0, 0, 6, -5, 4, -3, 2, -1, 700, 700, 700, 700, 40, -30, 20, -10, 5, -3]
+STRESS_SET = [224, 224, 0, 0, 0, 6, -5, 4, -3, 2, -1, 700, 700, 700, -700, 40, -30, 20, -10, 5, -3]
 EXTREME_SET = [1200 if i % 2 == 0 else -1200 for i in range(model.COEFFICIENTS)]
 
 
