@@ -26,20 +26,28 @@ second mutants run (commit 532d3fb) passed::
 
   PASS  mutants      2 of 2 items passed, 333 s
 
-Four mutants survived, within the bars, and each still wants a test
-that kills it:
+Four mutants survived that run, within the bars. A later run (commit
+60849ed and the bench of 1297add) gave five, and each was answered:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - what it changes
+     - answer
    * - ``~pass_request`` stuck at 1 in ``u_kernel.command_grant``
-     - a command's kernel access is granted in the same cycle as a
-       pass's; no run makes the two request together
-   * - ``~restart`` stuck at 1 in ``u_acs.active``
-     - the ACS stays active through the restart cycle
-   * - ``input_valid | regressor_valid`` stuck at 1 in ``u_fitter.busy``
-     - the fitter's clock gate stays open when idle
-   * - ``u_expect.running`` inverted
-     - the table unit's running flag
+     - killed by the bench run ``kernel_order``, which aims a command's
+       kernel access at a pass's set read and at its write-back
+   * - sign bit of the tail row of g_3 stuck at 0 (``compressor_4to2``
+       in ``u_branch``)
+     - every set in the vectors had g_3 of 0 or more; the stress set now
+       has g_3 = -700 (commit 3aeff09)
+   * - reset value of a decision copy inverted (``sova_acs``)
+     - overwritten at the first edge after reset, and no pass can read it
+       before a full capture; nothing changes at the ports
+   * - reset value of a capture wrapper's enable inverted
+     - one extra read of word 0 after reset, which changes no stored word
+   * - the fitter's busy term stuck at 1, the table unit's running flag
+       inverted
+     - an idle unit's clock gate stays open, or its table is rewritten
+       with the same values; only power changes, which the bench does not
+       see and the power check will

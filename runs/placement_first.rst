@@ -22,10 +22,13 @@ clock-gate test enables across the die. Repair started from these lines:
 
 Of the 7,013 violating endpoints left after legalization, 5,474 were SE
 pins, which hid the functional paths. ``scan_en`` changes only in shift, at
-the 10 ns shift clock, and sign-off times it there. The flow's SDC now gives the
-paths from ``scan_en`` and those to ``scan_out`` eight functional cycles
-for setup and keeps their hold check on the launch edge. The sign-off SDC
-files are unchanged.
+the 10 ns shift clock, and sign-off times it there. For run 2 the flow's
+SDC gave the paths from ``scan_en`` and those to ``scan_out`` eight
+functional cycles for setup and kept their hold check on the launch edge.
+The sign-off SDC files were unchanged. These multicycle paths were taken
+out of the flow's SDC afterwards, because no proof stands behind them, and
+the smaller 8-state die closes the ``scan_en`` tree without them (see
+:doc:`placement_8`).
 
 Run 2: shift-only paths relaxed in the flow
 -------------------------------------------
@@ -60,9 +63,7 @@ repair was:
 The path from ``rst_n`` is a placement problem. The reset pin stood at the
 west end of the north pin group, 75 um west and 97 um north of the
 ``so_valid`` register, and repair built a chain of long-wire buffers to
-it. The reset pin now stands at the east end of the group, nearest the
-north-east corner, between the packet registers and the soft-output
-registers. The other three paths are logic depth in the RTL.
+it. The other three paths are logic depth in the RTL.
 
 Results
 -------
@@ -93,7 +94,7 @@ Results
      - 1,482
 
 Both runs used wirelength-driven global placement, because the
-timing-driven mode spent about twenty minutes an iteration rebuffering all
+timing-driven mode spent about thirty minutes in one iteration rebuffering all
 133,000 driver pins. The outline was 388.80 x 194.40 um at 52.05%
 utilization as the plan defines it, with 19.17 um pin channels. The check
 of the floorplan and scan targets passed on both. The goal of this stage

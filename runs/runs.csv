@@ -3,3 +3,9 @@ synth-16,16,synthesis,140079,131356,15181,,,,,,synthesis_states.rst
 synth-8,8,synthesis,98181,91164,10716,,,,,,synthesis_states.rst
 place-16-1,16,placement,136546,,16560,-0.301,-854.5,,,,placement_first.rst
 place-16-2,16,placement,136700,,16577,-0.380,-81.2,,,,placement_first.rst
+synth-8b,8,synthesis,91373,84182,10127,,,,,,placement_8.rst
+place-8,8,placement,93712,,11702,-0.056,-0.308,,,,placement_8.rst
+place-8b,8,placement,91698,,11511,-0.115,-15.043,,,,placement_8.rst
+place-8s,8,placement,91699,,11550,-0.089,-2.811,,,,placement_8.rst
+synth-8c,8,synthesis,89558,81838,10380,,,,,,placement_8.rst
+place-8c,8,placement,91726,,11528,-0.032,-4.177,,,,placement_8.rst

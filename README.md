@@ -11,7 +11,7 @@ macros.
 
 ![Placed sova block](doc/images/sova_placed.png)
 
-The picture is the placed design at 8 states (run place-8): the capture
+The picture is the placed design at 8 states (run place-8c): the capture
 row along the north edge, the kernel store turned MY beside it with the
 fitter's region below, the soft-output row in the south-east, the
 trellis core's region south of centre, and the PLL keep-out (purple) in
@@ -21,15 +21,15 @@ the south-west corner.
 
 | target (block implementation specification) | result | run |
 |---|---|---|
-| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | placed, ideal clocks: WNS -0.056 ns, TNS -0.308 ns | place-8, commit 532d3fb |
-| pass within 39,200 cycles, one trellis step a cycle | 39,005 cycles (`bench_pass_cycles`) | `signoff --only bench`, commit 532d3fb |
-| about 50,000 cells, 8 to 16 states | 91,373 cells at 8 states (140,079 at 16) | synth-8b, synth-16 |
-| 52% starting utilization, 2:1 outline | 51.98%, 363.4 x 181.7 um | place-8 |
-| PLL keep-out 20% x 30% with 3 um halo, no cells, no M1 to M7 | clean | `check_floorplan.py` on place-8 |
-| pins: samples west, soft outputs east, packets north | as placed | `check_floorplan.py` on place-8 |
-| at most eight scan chains, scan shift at 100 MHz | 8 chains of 1,093 flops; shift not yet timed | place-8 |
-| SLVT at most 25% of cells | 0% | place-8 |
-| signals on M1 to M7 | flow top layer M7; not routed yet | place-8 |
+| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | placed, ideal clocks: WNS -0.032 ns, TNS -4.18 ns | place-8c, commit 1cfe020 |
+| pass within 39,200 cycles, one trellis step a cycle | 39,005 cycles (`bench_pass_cycles`) | `signoff --only bench`, commit 3aeff09 |
+| about 50,000 cells, 8 to 16 states | 89,558 cells at 8 states (140,079 at 16 in the first cut) | synth-8c, synth-16 |
+| 52% starting utilization, 2:1 outline | 51.98%, 362.3 x 181.2 um | place-8c |
+| PLL keep-out 20% x 30% with 3 um halo, no cells, no M1 to M7 | clean | `check_floorplan.py` on place-8c |
+| pins: samples west, soft outputs east, packets north | as placed | `check_floorplan.py` on place-8c |
+| at most eight scan chains, scan shift at 100 MHz | 8 chains of 1,111 or 1,112 flops; shift not yet timed | place-8c |
+| SLVT at most 25% of cells | 0% | place-8c |
+| signals on M1 to M7 | flow top layer M7; not routed yet | place-8c |
 | hold at SS and FF with 8 ps | not run | |
 | static IR drop 3% per rail | not run | |
 | GDS, LEF, timing model, netlist, constraints | not built | |
@@ -49,10 +49,12 @@ runs), the four-state reset check, the constraints by mode, and the flow
 from synthesis through placement with its floorplan and scan check.
 
 Open: clock tree, routing, finishing, GDS and the whole sign-off run;
-hold, power and IR drop; the hand-off views; RTL freeze. Four mutants
-survive and still want better tests (runs/mutants_part_select.rst). The
-worst placed path is the reset input to the status port
-(runs/placement_8.rst).
+hold, power and IR drop; the hand-off views; RTL freeze. The worst
+placed paths are the scan enable's, timed against the functional clock
+in the flow (runs/placement_8.rst). Four surviving mutants change
+nothing at the ports: reset values that are overwritten before use, and
+two enables that keep an idle unit's clock running
+(runs/mutants_part_select.rst).
 
 ## Layout of the repository
 
