@@ -306,3 +306,18 @@ Scan inserts eight balanced chains after synthesis, stitched by
 location, with every flip-flop swapped to ``SDFHx1_ASAP7_75t_R``. Every
 register uses the synchronous reset, since no scan flip-flop has an
 asynchronous one.
+
+Late change
+-----------
+
+The extrinsic scale is taken as an ECO after first sign-off. The
+reserved field of ``SO_CTRL`` (bits 5:4) selects it: 0 for 1, 1 for 3/4,
+2 for 1/2, and 3 for 1. The scale applies to the reliability magnitude
+before the write, as floor(3r/4) or floor(r/2), and leaves the decided
+bit alone. Like every configuration field, the scale a pass uses is the
+one written before its ``PASS`` command was accepted: the ECO copies the
+field into two spare flip-flops of an existing scan chain when the pass
+is accepted, and a write during the pass changes only the next one. The
+ECO's bench repeats run ``commands`` with the scale written during a
+pass and checks that the pass keeps its scale and the next pass takes
+the new one.
