@@ -46,6 +46,8 @@ proc free_area {height} {
     set keepout [expr {($pll_width * $width + $pll_halo - $margin) * ($pll_height * $height + $pll_halo - $margin)}]
     return [expr {$core - $keepout}]
 }
+
+# Find the height by bisection
 set needed [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
 set low 10.0
 set high 2000.0
@@ -241,12 +243,16 @@ set_io_pin_constraint -group -order -pin_names [port_names {smp_valid smp_data*}
 set_io_pin_constraint -group -order -pin_names [port_names {so_valid so_first so_data* so_ready}] \
     -region right:[span [expr {$softout_top + $pin_margin}] [expr {$core_y2 - $pin_margin}]]
 
-# Packets and reset on the north edge east of the kernel store
-# The reset comes last, nearest the north-east corner, because it reaches the port
-# registers of the east edge as well as those of the packet links.
+# Packets on the north edge east of the kernel store
+set reset_x [expr {$core_x2 - $pin_margin}]
 set_io_pin_constraint -group -order \
-    -pin_names [port_names {cmd_valid cmd_data* cmd_ready sts_valid sts_data* sts_ready rst_n}] \
-    -region top:[span [expr {$kernel_x + $kernel_width + $pin_margin}] [expr {$core_x2 - $pin_margin}]]
+    -pin_names [port_names {cmd_valid cmd_data* cmd_ready sts_valid sts_data* sts_ready}] \
+    -region top:[span [expr {$kernel_x + $kernel_width + $pin_margin}] [expr {$reset_x - $pin_margin}]]
+
+# Reset at the north-east corner
+# It reaches the port registers of the soft-output link on the east edge as well
+# as those of the packet links, so it stands between the two.
+place_pin -pin_name rst_n -layer M5 -location [microns [list $reset_x $die_height]] -force_to_die_boundary
 
 # Clock just east of the keep-out's halo, then scan
 set clock_x [expr {$keepout_x + $pin_margin}]

@@ -1,12 +1,13 @@
 Timing-driven placement at 8 states
 ===================================
 
-``make ci-flow`` with the Makefile's defaults (8 states, timing-driven
-global placement, 8 threads) on commit 60849ed, in which the ACS keeps a
-registered copy of each decision for each consumer group. This is the
-configuration that CI runs. The whole target took 28.5 minutes, of which
-global placement took about 18, most of it in the resizer's rebuffering
-of every driver pin during the timing-driven iteration.
+Run place-8t is ``make ci-flow`` with the Makefile's defaults (8 states,
+timing-driven global placement, 8 threads) on commit 60849ed, in which the
+ACS keeps a registered copy of each decision for each consumer group.
+This is the configuration that CI runs. The whole target took 28.5
+minutes, of which global placement took about 18, most of it in the
+resizer's rebuffering of every driver pin during the timing-driven
+iteration.
 
 .. list-table::
    :header-rows: 1
@@ -37,4 +38,72 @@ reset paths to the port registers, the worst paths of the 16-state
 placements, now meet timing (``rst_n`` to ``so_valid`` has 125 ps of
 slack).
 
-The floorplan and scan check passed. Nothing after placement has run.
+Against place-8b, which placed the same commit by wirelength alone, the
+timing-driven iteration is what closed the fitter's squarer path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global placement
+     - cells
+     - WNS (ns)
+     - TNS (ns)
+     - worst path
+   * - place-8b
+     - wirelength-driven
+     - 91,698
+     - -0.115
+     - -15.043
+     - ``u_fitter/magnitude`` to ``u_fitter/square_q``
+   * - place-8t
+     - timing-driven
+     - 85,666
+     - -0.017
+     - -2.869
+     - ``scan_en`` to the scan enable of ``so_data[42]``
+
+place-8u repeats the timing-driven flow on commit 1cfe020 with the reset
+pin moved from the west end of the north pin group to the north-east
+corner, between the packet registers and the soft-output registers. It
+took 28.2 minutes. Against place-8c, the wirelength-driven run of the same
+commit, timing-driven placement again needed about 6,000 fewer cells, and
+the reset paths kept their margin (``rst_n`` to ``so_valid`` has 176 ps
+of slack, against 125 ps in place-8t):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global placement
+     - reset pin
+     - cells
+     - WNS (ns)
+     - TNS (ns)
+     - worst path
+   * - place-8c
+     - wirelength-driven
+     - in the north group
+     - 91,726
+     - -0.032
+     - -4.177
+     - ``scan_en`` to the scan enables
+   * - place-8u
+     - timing-driven
+     - north-east corner
+     - 85,674
+     - -0.028
+     - -9.173
+     - ``scan_en`` to ``scan_out[7]``
+
+In place-8u, 1,091 of the 1,108 violating endpoints are scan enables and
+8 are scan outputs. The path from ``scan_en`` to each scan output runs
+through the AND gate that holds the output at 0 outside shift, between a
+470 ps input budget and a 590 ps output budget, so the flow's SDC leaves it
+81 ps. Sign-off holds ``scan_en`` at 0 in ``func``, where the path does
+not exist, and gives it 2 ns in ``shift`` (the 10 ns period less both
+4 ns budgets). The worst functional endpoints
+are nine error registers of ``sova_branch``, at -13 ps.
+
+The floorplan and scan check passed on both runs. Nothing after placement
+has run.
