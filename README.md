@@ -21,7 +21,7 @@ the south-west corner.
 
 | target (block implementation specification) | result | run |
 |---|---|---|
-| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | placed, ideal clocks: WNS -0.032 ns, TNS -4.18 ns | place-8c, commit 1cfe020 |
+| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | placed, ideal clocks: WNS -0.032 ns, TNS -4.18 ns; -0.028 ns with the timing-driven placement that CI runs | place-8c and place-8u, commit 1cfe020 |
 | pass within 39,200 cycles, one trellis step a cycle | 39,005 cycles (`bench_pass_cycles`) | `signoff --only bench`, commit 3aeff09 |
 | about 50,000 cells, 8 to 16 states | 89,558 cells at 8 states (140,079 at 16 in the first cut) | synth-8c, synth-16 |
 | 52% starting utilization, 2:1 outline | 51.98%, 362.3 x 181.2 um | place-8c |
