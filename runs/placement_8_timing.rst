@@ -107,3 +107,16 @@ are nine error registers of ``sova_branch``, at -13 ps.
 
 The floorplan and scan check passed on both runs. Nothing after placement
 has run.
+
+Clean-clone run of the test command
+-----------------------------------
+
+``bash .ci/run`` in a fresh clone of commit 5eda228, with an empty HOME
+and 8 threads, passed end to end in about 43 minutes: the model tests,
+the four-state check, lock (not applicable without the locked folder
+beside the clone), design, bench, coverage and mutants, the flow through
+placement with its checks, and the early sign-off run. Its placement,
+the same configuration as place-8u but with the reset pin of the ordered
+group, gave -0.041 ns of worst setup slack and -23.0 ns of TNS at SS,
+85,720 cells. That commit predates the reset pin at the north-east
+corner.

@@ -11,3 +11,4 @@ synth-8c,8,synthesis,89558,81838,10380,,,,,,placement_8.rst
 place-8c,8,placement,91726,,11528,-0.032,-4.177,,,,placement_8.rst
 place-8t,8,placement,85666,,10874,-0.017,-2.869,,,,placement_8_timing.rst
 place-8u,8,placement,85674,,10889,-0.028,-9.173,,,,placement_8_timing.rst
+ci-clone,8,placement,85720,,,-0.041,-22.998,,,,placement_8_timing.rst
