@@ -44,7 +44,7 @@ tap checks on the placed database.
 ## What is closed and what is open
 
 Closed: the specification (doc/), the bit-exact reference model and its
-vectors, the full RTL at 8 states, the self-checking testbench (eleven
+vectors, the full RTL at 8 states, the self-checking testbench (twelve
 runs), the four-state reset check, the constraints by mode, and the flow
 from synthesis through placement with its floorplan and scan check.
 
