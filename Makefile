@@ -39,10 +39,31 @@ MIN_ROUTING_LAYER = M2
 MIN_CLOCK_LAYER = M4
 MAX_ROUTING_LAYER = M7
 
+# Clock tree and repair
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE = 20
+CTS_CLUSTER_DIAMETER = 40
+HOLD_MARGIN = 5
+
+# Routing and finishing
+GRT_ADJUSTMENT = 0.3
+GRT_ADJUSTMENT_M2 = 0.5
+DRT_END_ITERATION = 64
+FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+TAP_CELL = TAPCELL_ASAP7_75t_R
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
 export FLOW_DIR THREADS NUM_STATES RTL_FILES CORE_UTILIZATION ASPECT_RATIO PLL_WIDTH PLL_HEIGHT \
 	PLL_HALO CORE_MARGIN MIN_CHANNEL MACRO_HALO TAP_DISTANCE PIN_MARGIN REGION_MARGIN \
 	TRELLIS_UTILIZATION FITTER_UTILIZATION PACKET_STRIP SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN CELL_PAD SETUP_MARGIN \
-	SLVT_IN_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER
+	SLVT_IN_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER CTS_ROOT_BUFFER CTS_BUFFERS \
+	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN GRT_ADJUSTMENT GRT_ADJUSTMENT_M2 \
+	DRT_END_ITERATION FILL_CELLS TAP_CELL
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
@@ -73,9 +94,15 @@ $(eval $(call settings_stamp,floorplan,$(CORE_UTILIZATION) $(ASPECT_RATIO) $(PLL
 $(eval $(call settings_stamp,place,$(SCAN_CHAINS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(CELL_PAD) $(SETUP_MARGIN) \
 	$(SLVT_IN_REPAIR) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER)))
 
+$(eval $(call settings_stamp,cts,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
+	$(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN)))
+
+$(eval $(call settings_stamp,route,$(GRT_ADJUSTMENT) $(GRT_ADJUSTMENT_M2) $(DRT_END_ITERATION)))
+$(eval $(call settings_stamp,finish,$(FILL_CELLS) $(TAP_CELL)))
+
 PLATFORM_SCRIPTS := flow/platform.tcl constraints/sova_flow.sdc constraints/sova_func.sdc
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan clean FORCE
+.PHONY: synth floorplan pdn place cts groute droute final gds ci-flow check-floorplan clean FORCE
 FORCE:
 
 # Synthesis
@@ -120,6 +147,54 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_2_stitch.odb $(call stamp,flow/place.tcl 
 	@$(call run,$(OPENROAD) flow/place.tcl,$(FLOW_DIR)/4_place.log)
 	@cat $(FLOW_DIR)/4_place.summary.txt
 
+# Clock tree, then repair at both corners
+cts: $(FLOW_DIR)/5_cts.odb
+$(FLOW_DIR)/5_1_tree.odb: $(FLOW_DIR)/4_place.odb $(call stamp,flow/cts.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) \
+		$(HASH_DIR)/cts.settings
+	@echo "clock tree"
+	@$(call run,$(OPENROAD) flow/cts.tcl,$(FLOW_DIR)/5_1_tree.log)
+	@grep -E "^(took|before)| on clknet" $(FLOW_DIR)/5_1_tree.log
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_1_tree.odb $(call stamp,flow/cts_repair.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) \
+		$(HASH_DIR)/cts.settings
+	@echo "repair after the clock tree"
+	@$(call run,$(OPENROAD) flow/cts_repair.tcl,$(FLOW_DIR)/5_cts.log)
+	@cat $(FLOW_DIR)/5_cts.summary.txt
+
+# Global routing and repair
+groute: $(FLOW_DIR)/6_1_groute.odb
+$(FLOW_DIR)/6_1_groute.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,flow/global_route.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) \
+		$(HASH_DIR)/cts.settings $(HASH_DIR)/route.settings
+	@echo "global routing"
+	@$(call run,$(OPENROAD) flow/global_route.tcl,$(FLOW_DIR)/6_1_groute.log)
+	@cat $(FLOW_DIR)/6_1_groute.summary.txt
+
+# Detailed routing
+droute: $(FLOW_DIR)/6_2_droute.odb
+$(FLOW_DIR)/6_2_droute.odb: $(FLOW_DIR)/6_1_groute.odb $(call stamp,flow/detail_route.tcl) $(HASH_DIR)/route.settings
+	@echo "detailed routing"
+	@$(call run,$(OPENROAD) flow/detail_route.tcl,$(FLOW_DIR)/6_2_droute.log)
+	@grep -E "DRT-0199|Number of violations" $(FLOW_DIR)/6_2_droute.log | tail -n 2
+
+# Fill, final database, netlist and DEF
+final: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_2_droute.odb $(call stamp,flow/finish.tcl) $(HASH_DIR)/finish.settings
+	@echo "fill"
+	@$(call run,$(OPENROAD) flow/finish.tcl,$(FLOW_DIR)/6_final.log)
+
+# GDS, streamed from the DEF with the platform's layer map and the cells as instances
+# The LEF paths in the layer technology count from the DEF's folder.
+gds: $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	@echo "GDS"
+	@$(call run,$(PYTHON) $(PLATFORM_DIR)/../../util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FLOW_DIR)/klayout.lyt \
+		--lef-files $(LEF_FILES) --reference-dir $(FLOW_DIR),$(FLOW_DIR)/6_gds_tech.log)
+	@$(call run,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=sova \
+		-rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+		-rd out_file=$(FLOW_DIR)/6_final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(PLATFORM_DIR)/../../util/def2stream.py,$(FLOW_DIR)/6_gds.log)
+	@grep -E "ERROR|All LEF cells" $(FLOW_DIR)/6_gds.log || true
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	@$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/4_place.odb
@@ -127,8 +202,46 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 # Synthesis through global placement, with its checks
 ci-flow: place check-floorplan
 
+# Hand-off views
+VIEWS_DIR := build/views
+VIEWS_DATABASE ?= $(FLOW_DIR)/6_final.odb
+VIEWS_PARASITICS ?= extract
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+export VIEWS_DIR VIEWS_DATABASE VIEWS_PARASITICS
+
+.PHONY: views
+views: $(VIEWS_DIR)/sova.gds $(VIEWS_DIR)/sova.lef $(VIEWS_DIR)/sova.v \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sova_$(corner).lib $(VIEWS_DIR)/sova_$(corner).spef) \
+		$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sova_$(mode).sdc)
+	@ls -l $^
+
+$(VIEWS_DIR)/sova.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/sova.lef $(VIEWS_DIR)/sova.v &: $(VIEWS_DATABASE) $(call stamp,flow/views_physical.tcl)
+	@mkdir -p $(VIEWS_DIR)
+	@echo "abstract and netlist"
+	@$(call run,$(OPENROAD) flow/views_physical.tcl,$(VIEWS_DIR)/physical.log)
+	@grep -E "^(PLL|opened|wrote)" $(VIEWS_DIR)/physical.log
+
+# One session a corner
+$(VIEWS_DIR)/sova_%.lib $(VIEWS_DIR)/sova_%.spef: $(VIEWS_DATABASE) \
+		$(call stamp,flow/views_timing.tcl constraints/sova_views.sdc $(PLATFORM_SCRIPTS))
+	@mkdir -p $(VIEWS_DIR)
+	@echo "parasitics and timing model at $*"
+	@$(call run,VIEW_CORNER=$* $(OPENROAD) flow/views_timing.tcl,$(VIEWS_DIR)/timing_$*.log)
+	@grep -E "^(wrote|$*)" $(VIEWS_DIR)/timing_$*.log
+
+$(VIEWS_DIR)/sova_%.sdc: $(VIEWS_DATABASE) $(VIEWS_DIR)/sova_SS.spef $(VIEWS_DIR)/sova_FF.spef \
+		$(call stamp,flow/views_sdc.tcl flow/stage.tcl constraints/sova_shift.sdc $(PLATFORM_SCRIPTS))
+	@echo "constraints of mode $*"
+	@$(call run,VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
+	@grep -E "^($*|wrote)" $(VIEWS_DIR)/sdc_$*.log
+
 clean:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 
 # Tests that CI runs, in the order of the README
 SIGNOFF_CORES ?= 6

@@ -90,3 +90,50 @@ The block takes VDD and VSS on its M9 straps under the SoC's power bumps,
 which stand 50 um apart for each rail. The static drop inside the block
 is held to 3% of the supply on each rail with each capture and
 soft-output SRAM at 3 mW and the kernel store at 2 mW.
+
+Hand-off views
+--------------
+
+``make views`` writes the block's views from the routed, filled database
+into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``sova.gds``
+     - layout
+   * - ``sova.lef``
+     - abstract with pins, ``VDD`` and ``VSS`` on the M9 straps
+   * - ``sova_SS.lib``, ``sova_TT.lib``, ``sova_FF.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+   * - ``sova.v``
+     - netlist, without taps and fillers
+   * - ``sova_SS.spef``, ``sova_TT.spef``, ``sova_FF.spef``
+     - extracted parasitics
+   * - ``sova_func.sdc``, ``sova_shift.sdc``
+     - the block's constraints in each mode
+
+The abstract obstructs every layer over the whole outline, except the PLL
+area with its halo on M1 to M7 and on the implant layers, where you place
+and route the PLL. M8 and M9 stay obstructed there, because the block's
+grid crosses the corner.
+
+Each model was written in a session with only its own corner loaded, from
+the functional constraints without input drivers, so you add your own
+driver at every input. The models carry no on-chip variation derate, so
+your own derate applies to their arcs as to any cell. The clock insertion
+delay of the block is given on ``clk`` as ``min_clock_tree_path`` and
+``max_clock_tree_path``. Your clock tree must reach the block's ``clk``
+pin that much earlier than your own registers. The models also hold the
+arcs of scan shift, including the path from ``scan_en`` to ``scan_out``,
+so you must hold ``scan_en`` at 0 by case analysis in your functional mode.
+
+The kit has one extraction rule set, so the three SPEF files are equal,
+and the extracted vias carry no resistance. For flat timing, you read
+``sova.v`` for the instance, each SPEF with ``read_spef -path`` and the
+instance's name, and the block's SDC of the mode. The port delays in the
+SDC count from one register's clock pin, the one nearest the mean clock
+arrival, so that the budgets hold whatever insertion delay the tree has.

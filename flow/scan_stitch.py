@@ -121,12 +121,18 @@ for index, chain in enumerate(chains):
     print(f"chain {index}: {len(chain)} flops, {length:.0f} um")
 
 # Remove a tie cell that now drives nothing
+# A tie net that keeps other loads is renamed, because it still carries the scan
+# output's name, and a netlist written from the database would then drive the port
+# from the tie cell as well as from its gate.
 for name in old_nets:
     net = block.findNet(name)
     if net is None or net.getBTerms():
         continue
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
     if loads:
+        tie_name = name.replace("[", "_").replace("]", "") + "_tie"
+        net.rename(tie_name)
+        print(f"renamed tie net {name} to {tie_name}")
         continue
     for iterm in list(net.getITerms()):
         inst = iterm.getInst()

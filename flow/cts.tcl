@@ -1,0 +1,135 @@
+# Mamore-SOVA clock tree
+source flow/platform.tcl
+source flow/stage.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(FLOW_DIR)/4_place.odb
+read_corner_libs
+read_flow_sdc
+set_flow_dont_use
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/5_cts
+
+# Wire parasitics
+# Clock wires are estimated on M5, where the tree is routed, rather than at the
+# platform's average of 51 ohm/um.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# A buffer at each port that switches
+# clk gets the tree's root buffer instead.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# Take the SRAMs' clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocks them well before
+# the registers. The pins are joined to the register tree's leaves afterwards.
+# The kernel store's clock gate, whose only load is the SRAM, goes the same way.
+set clock_net [$block findNet clk]
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        lappend sram_pins $iterm
+    } elseif {[string match ICG* [$master getName]]} {
+        set macro_only 1
+        foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                set macro_only 0
+            }
+        }
+        if {$macro_only} {
+            lappend sram_pins $iterm
+        }
+    }
+}
+foreach iterm $sram_pins {
+    $iterm disconnect
+}
+puts "took [llength $sram_pins] SRAM clock pins off the tree"
+
+# Move the kernel store's clock gate to the SRAM's clock pin
+# The gate is also given four times the drive, because its single drive takes
+# about 200 ps into the SRAM's 25 fF clock pin at SS.
+foreach iterm $sram_pins {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [$load getAvgXY] found x y
+            $inst setLocation $x $y
+        }
+    }
+}
+
+# Legalize the new and moved cells
+add_new_cells_to_regions
+detailed_placement
+
+# Build the tree
+# Dummy loads are left out, because with two corners loaded the builder looks for
+# their cell in the fast corner's Liberty and stops with CTS-0118.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels \
+    -repair_clock_nets -dont_use_dummy_load
+
+# Hang each SRAM clock pin on the nearest leaf net of the register tree
+# A leaf net is one that a tree buffer drives and that reaches register clock pins.
+# Leaves behind a clock gate are passed over by tracing each one up to the port.
+proc ungated {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [expr {[$net getName] eq "clk"}]
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set leaves {}
+foreach net [$block getNets] {
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+            incr sinks
+        }
+    }
+    if {$driver ne "" && $sinks > 0 && [string match BUF* [[[$driver getInst] getMaster] getName]] && [ungated $net]} {
+        lappend leaves [list $net {*}[lrange [$driver getAvgXY] 1 2]]
+    }
+}
+puts "[llength $leaves] leaf nets"
+foreach iterm $sram_pins {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Legalize and save the tree
+add_new_cells_to_regions
+detailed_placement
+write_db $::env(FLOW_DIR)/5_1_tree.odb
