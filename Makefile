@@ -202,6 +202,36 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 # Synthesis through global placement, with its checks
 ci-flow: place check-floorplan
 
+# Own checks on the routed database and the sign-off power table
+.PHONY: check-routed check-sram-power selftest-checks scan-shift own-checks signoff
+check-routed: $(FLOW_DIR)/6_final.odb
+	@$(OPENROAD_PYTHON) scripts/check_floorplan.py --routed $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/6_final.odb
+	@CHECK_DATABASE=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/check_clock.tcl
+check-sram-power:
+	@$(PYTHON) scripts/check_sram_power.py build/signoff/sova/power/instances.tsv
+
+# Each own check on a bad input
+selftest-checks: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/5_cts.odb
+	@bash scripts/selftest_checks.sh
+
+# Scan shift simulation through every chain, and the same on a broken chain
+scan-shift: $(FLOW_DIR)/6_final.odb
+	bash tests/scan_shift/run.sh $<
+	bash tests/scan_shift/selftest.sh $<
+
+own-checks: check-routed check-sram-power scan-shift four-state
+
+# Sign-off
+# The whole run of the command, then the project's own scripts. A failure of either
+# fails the target, after both have run.
+signoff: $(FLOW_DIR)/6_final.gds
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run signoff/sova.toml -j $(SIGNOFF_CORES) > build/signoff/sova.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff/sova.log; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
 # Hand-off views
 VIEWS_DIR := build/views
 VIEWS_DATABASE ?= $(FLOW_DIR)/6_final.odb
@@ -259,4 +289,14 @@ signoff-rtl:
 signoff-early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/sova.toml --early $(FLOW_DIR)/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: test-model four-state signoff-rtl ci-flow signoff-early
+# CI places in a folder of its own, with wirelength-driven global placement, which
+# takes about ten minutes less than the timing-driven one of the sign-off flow. The
+# RTL checks run beside it.
+CI_FLOW_DIR := build/ci
+.PHONY: ci-place
+ci-place:
+	$(MAKE) --no-print-directory ci-flow FLOW_DIR=$(CI_FLOW_DIR) GPL_TIMING_DRIVEN=0 THREADS=$(THREADS)
+
+ci: test-model four-state
+	$(MAKE) --no-print-directory -j2 -O signoff-rtl ci-place
+	$(MAKE) --no-print-directory signoff-early FLOW_DIR=$(CI_FLOW_DIR)

@@ -1,10 +1,17 @@
 # Floorplan and scan check
+import argparse
 import os
 import sys
 
 import odb
 
-floorplan_path, placed_path = sys.argv[1:3]
+parser = argparse.ArgumentParser()
+parser.add_argument("--routed", action="store_true", help="the database is routed")
+parser.add_argument("floorplan")
+parser.add_argument("database")
+arguments = parser.parse_args()
+floorplan_path, database_path = arguments.floorplan, arguments.database
+routed = arguments.routed
 setting = os.environ.__getitem__
 failures = []
 
@@ -29,9 +36,28 @@ def is_supply(net):
     return net.getSigType() in ("POWER", "GROUND")
 
 
-print(f"checking {floorplan_path} and {placed_path}")
+# Each segment and via of a net's routing, with its layers
+def wire_shapes(net):
+    wire = net.getWire()
+    if not wire:
+        return
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                yield {via.getBottomLayer().getName(), via.getTopLayer().getName()}, shape
+            else:
+                yield {item.layer.getName()}, shape
+
+
+print(f"checking {floorplan_path} and the {'routed' if routed else 'placed'} database {database_path}")
 fp_db, fp_block = load(floorplan_path)
-db, block = load(placed_path)
+db, block = load(database_path)
 tech = db.getTech()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
@@ -47,6 +73,9 @@ keepout = (die.xMin(), die.yMin(), keep_x, keep_y)
 print(f"outline {width / dbu:.3f} x {height / dbu:.3f} um, keep-out with halo to "
       f"x {keep_x / dbu:.3f} y {keep_y / dbu:.3f} um")
 check(abs(width - float(setting("ASPECT_RATIO")) * height) <= 2 * dbu, "outline is a 2:1 rectangle")
+if routed:
+    wired = sum(1 for net in block.getNets() if not is_supply(net) and net.getWire())
+    check(wired > 0, f"routed signal nets found ({wired})")
 
 # Utilization at the floorplan
 # Cells are the synthesized ones, without taps, and the keep-out is counted as far
@@ -66,10 +95,22 @@ utilization = 100.0 * (cell_area + macro_area) / (core_area - keep_area)
 target = 100.0 * float(setting("CORE_UTILIZATION"))
 # The outline snaps to whole rows, which moves the figure by a few hundredths of a point.
 check(abs(utilization - target) <= 0.5, f"utilization at the floorplan {utilization:.2f}% against {target:.0f}%")
-placed_cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
-                   for inst in block.getInsts() if not inst.getMaster().isBlock())
+
+# Utilization now, as a figure
+# Fill and decap cells are left out, so that the routed figure compares with the placed one.
+placed_cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                   if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER")
 placed = 100.0 * (placed_cells + macro_area) / (core_area - keep_area)
-print(f"      utilization after placement {placed:.2f}%, taps and repair included")
+if routed:
+    print(f"      final utilization {placed:.2f}%, taps and buffers included, fill excluded")
+else:
+    print(f"      utilization of this database {placed:.2f}%, taps and buffers included")
+
+# SLVT share of the standard cells
+cells = [inst.getMaster().getName() for inst in block.getInsts() if inst.getMaster().getType() == "CORE"]
+slvt = sum(1 for name in cells if name.endswith("_SL"))
+share = 100.0 * slvt / len(cells) if cells else 100.0
+check(bool(cells) and share <= 25.0, f"SLVT share {share:.2f}% of {len(cells)} cells, at most 25%")
 
 # Nothing placed in the keep-out or its halo
 inside = [inst.getName() for inst in block.getInsts() if overlaps(inst.getBBox(), *keepout)]
@@ -78,6 +119,7 @@ check(not inside, f"no cell in the PLL keep-out and halo ({len(inside)} found)")
 # No M1 to M7 shape there, and blockages over all of it
 low_layers = {f"M{index}" for index in range(1, 8)}
 shapes = []
+grid_layers = set()
 for net in block.getNets():
     for swire in net.getSWires():
         for sbox in swire.getWires():
@@ -86,19 +128,15 @@ for net in block.getNets():
                 layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
             else:
                 layers = {sbox.getTechLayer().getName()}
-            if layers & low_layers and overlaps(sbox, *keepout):
+            if not overlaps(sbox, *keepout):
+                continue
+            if layers & low_layers:
                 shapes.append(f"{net.getName()} {sorted(layers)}")
-    wire = net.getWire()
-    if wire:
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(wire)
-        while True:
-            shape = odb.dbShape()
-            if not decoder.next(shape):
-                break
-            layer = shape.getTechLayer()
-            if layer and layer.getName() in low_layers and overlaps(shape, *keepout):
-                shapes.append(f"{net.getName()} {layer.getName()}")
+            elif is_supply(net):
+                grid_layers.add("-".join(sorted(layers)) + (" vias" if sbox.isVia() else ""))
+    for layers, shape in wire_shapes(net):
+        if layers & low_layers and overlaps(shape, *keepout):
+            shapes.append(f"{net.getName()} {'-'.join(sorted(layers))} at x {shape.xMin() / dbu:.3f} y {shape.yMin() / dbu:.3f} um")
 for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
         for box in bpin.getBoxes():
@@ -107,6 +145,7 @@ for bterm in block.getBTerms():
 check(not shapes, f"no M1 to M7 shape in the keep-out and halo ({len(shapes)} found)")
 for shape in shapes[:5]:
     print(f"      {shape}")
+print(f"      power grid there: {', '.join(sorted(grid_layers)) or 'none'}")
 rows = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), *keepout)]
 check(not rows, f"no placement row reaches into the keep-out and halo ({len(rows)} found)")
 covered = set()
@@ -289,31 +328,32 @@ check(not plain, f"no flop left without scan ({len(plain)} found)")
 top = tech.findLayer(setting("MAX_ROUTING_LAYER"))
 check(setting("MAX_ROUTING_LAYER") == "M7", "flow signal top layer is M7")
 check(block.getMaxRoutingLayer() <= top.getRoutingLevel(), "database routing layers end at M7")
-high = []
-for net in block.getNets():
-    if is_supply(net):
-        continue
-    for swire in net.getSWires():
-        high.append(net.getName())
-    wire = net.getWire()
-    if wire:
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(wire)
-        while True:
-            shape = odb.dbShape()
-            if not decoder.next(shape):
-                break
-            layer = shape.getTechLayer()
-            if layer and layer.getRoutingLevel() > top.getRoutingLevel():
-                high.append(net.getName())
-for bterm in block.getBTerms():
-    if bterm.getNet() and is_supply(bterm.getNet()):
-        continue
-    for bpin in bterm.getBPins():
-        for box in bpin.getBoxes():
-            if box.getTechLayer().getRoutingLevel() > top.getRoutingLevel():
-                high.append(bterm.getName())
-check(not high, f"no signal shape above M7 ({len(high)} found)")
+
+# Signal shapes above M7 on the placed database
+# On the routed database, sign-off's routing check holds every signal and clock
+# net to M7 already, so the shapes are not traced again here.
+if routed:
+    print("      signal and clock wiring above M7 is judged by sign-off's routing check")
+else:
+    high = []
+    for net in block.getNets():
+        if is_supply(net):
+            continue
+        for swire in net.getSWires():
+            high.append(net.getName())
+        for layers, shape in wire_shapes(net):
+            if any(tech.findLayer(name).getRoutingLevel() > top.getRoutingLevel() for name in layers):
+                high.append(f"{net.getName()} {'-'.join(sorted(layers))}")
+    for bterm in block.getBTerms():
+        if bterm.getNet() and is_supply(bterm.getNet()):
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                if box.getTechLayer().getRoutingLevel() > top.getRoutingLevel():
+                    high.append(bterm.getName())
+    check(not high, f"no signal shape above M7 ({len(high)} found)")
+    for shape in high[:5]:
+        print(f"      {shape}")
 upper = {"M8", "M9"}
 mesh = [net.getName() for net in block.getNets() if is_supply(net)
         and any(not sbox.isVia() and sbox.getTechLayer().getName() in upper
