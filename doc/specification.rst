@@ -307,6 +307,55 @@ location, with every flip-flop swapped to ``SDFHx1_ASAP7_75t_R``. Every
 register uses the synchronous reset, since no scan flip-flop has an
 asynchronous one.
 
+Physical design
+---------------
+
+The outline is 362.340 x 181.170 um, twice as wide as it is high, sized
+from the synthesized cell and macro area at 52% utilization. Utilization
+counts the standard cells and macros over the core less the PLL keep-out
+and its halo, and comes to 51.98% at the floorplan. The PLL keep-out
+takes the south-west corner, 72.468 x 54.351 um, and with its 3 um halo
+blocks x 0 to 75.492 um and y 0 to 57.510 um, snapped outward to the
+placement grid. No row stands there, and M1 to M7 carry routing
+obstructions over it. Only the M8 and M9 mesh and the vias between them
+cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - content
+   * - capture row
+     - nine 256x128 macros flush with the north edge, in four
+       face-to-face pairs (MY, then R0) and a single, 15.82 um pin channels
+   * - kernel store
+     - the 64x256 macro east of the capture row, flush with the north
+       edge, turned MY so that its pins face east
+   * - fitter region
+     - a fenced region below the kernel store, x 230.3 to 285.6 um
+   * - trellis region
+     - a fenced region on the south edge east of the keep-out, x 77.5 to
+       228.3 um, y 0.5 to 60.5 um, for the branch, ACS and SOVA units
+   * - soft-output row
+     - five 256x128 macros flush with the south edge, in the east
+   * - pins
+     - ``smp_`` on the west edge above the keep-out, ``so_`` on the east
+       edge, ``cmd_``, ``sts_`` and ``rst_n`` on the north edge, ``clk``
+       and the scan ports on the south edge
+
+The grid has M1 and M2 rails, M5 and M6 straps over the cells (which also
+cross the SRAMs' M4 supply pins), and an M7, M8 and M9 mesh at a 10.8 um
+pitch. Sign-off feeds it at the SoC's bumps, 50 um apart for each rail,
+with points on the M9 straps under each 16 um pad.
+
+The clock tree starts at ``clk`` and uses LVT buffers. The SRAM clock
+pins and the kernel store's clock gate are taken off the tree while it is
+built and then joined to the nearest leaf of the register tree, so that
+the SRAMs are clocked with the registers around them. The kernel store's
+gate stands beside the SRAM's clock pin and is an ``ICGx4_ASAP7_75t_R``.
+Setup is repaired at SS and hold at SS and FF in one session. Signals
+route on M2 to M7, and M1 serves only pin access.
+
 Late change
 -----------
 

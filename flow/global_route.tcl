@@ -27,18 +27,14 @@ estimate_parasitics -global_routing
 puts [format "after routing: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # Repair on the routed estimate
-# Each repair is followed by legalization, and only the nets it moved are routed again.
+# The changed design is routed again from scratch, which takes less time here than
+# incremental routing of the nets that repair and legalization moved.
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports.congestion_design.rpt
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -allow_setup_violations
-global_route -start_incremental
 add_new_cells_to_regions
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports.congestion_timing.rpt
+global_route -congestion_iterations 100 -congestion_report_file $reports.congestion_repaired.rpt -verbose
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -12,3 +12,8 @@ place-8c,8,placement,91726,,11528,-0.032,-4.177,,,,placement_8.rst
 place-8t,8,placement,85666,,10874,-0.017,-2.869,,,,placement_8_timing.rst
 place-8u,8,placement,85674,,10889,-0.028,-9.173,,,,placement_8_timing.rst
 ci-clone,8,placement,85720,,,-0.041,-22.998,,,,placement_8_timing.rst
+place-8v,8,placement,85467,,10858,0.004,0.000,,,,clock_tree.rst
+cts-1,8,clock tree,,,,-0.335,,-0.060,,,clock_tree.rst
+cts-8,8,clock tree,88298,,11128,0.0037,0.000,0.0026,,,clock_tree.rst
+groute-2,8,global route,,,,-0.330,,-0.164,0,,global_route.rst
+groute-3,8,global route,88501,,11146,-0.0023,-0.0079,0.0001,0,,global_route.rst
