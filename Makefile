@@ -50,7 +50,7 @@ HOLD_MARGIN = 5
 GRT_ADJUSTMENT = 0.15
 GRT_ADJUSTMENT_M2 = 0.15
 DRT_END_ITERATION = 64
-FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 TAP_CELL = TAPCELL_ASAP7_75t_R
 PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
 CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -193,7 +193,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 		-rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 		-rd out_file=$(FLOW_DIR)/6_final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 		-r $(PLATFORM_DIR)/../../util/def2stream.py,$(FLOW_DIR)/6_gds.log)
-	@grep -E "ERROR|All LEF cells" $(FLOW_DIR)/6_gds.log || true
+	@grep -E "ERROR|WARNING|orphan|All LEF cells" $(FLOW_DIR)/6_gds.log || true
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/4_place.odb

@@ -356,6 +356,19 @@ gate stands beside the SRAM's clock pin and is an ``ICGx4_ASAP7_75t_R``.
 Setup is repaired at SS and hold at SS and FF in one session. Signals
 route on M2 to M7, and M1 serves only pin access.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 1cfe020, the last change under ``rtl/``. The
+full pass from synthesis to routing called for no change to it: placement
+met setup with the flow's constraints, and the clock tree and global
+routing stages closed setup and hold by repair alone. The frozen outline
+is 362.340 x 181.170 um with the PLL area of 72.468 x 54.351 um in the
+south-west corner and its 3 um halo, at 51.98% utilization, and
+sign-off holds the die to that width and height. From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test, and
+the bench's coverage runs in CI.
+
 Late change
 -----------
 

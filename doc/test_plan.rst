@@ -205,5 +205,19 @@ checked only for ``RESET``, because the bench cannot make two of the
 other kinds ready at once from outside. The merge of a second
 ``CAPTURE_DONE`` is not exercised, nor is a ``KERNEL_READ`` of a running
 pass's zone at the cycle of the write-back, whose result the interface
-leaves open. ``scan_out`` is checked only in the four-state run, because
-after scan insertion it carries the chains.
+leaves open. The bench checks ``scan_out`` only in the four-state run,
+because after scan insertion it carries the chains.
+
+Scan shift
+----------
+
+``tests/scan_shift/run.sh`` writes the netlist of a laid-out database,
+traces each chain from ``scan_in[i]`` to ``scan_out[i]`` and holds it to
+the chain report, then simulates the netlist in Icarus with the kit's cell
+models. With ``scan_en`` high it shifts a random pattern, all zeros, all
+ones and a random tail through all eight chains at 100 MHz, and checks
+that each ``scan_out`` returns the pattern after exactly the chain's
+length, with the chain's inversion parity and no unknown bit.
+``tests/scan_shift/selftest.sh`` breaks one link of a copy and expects
+the run to fail. Capture cycles and the timing of ``scan_en`` are left to
+sign-off's shift mode.

@@ -8,8 +8,9 @@ set reports $::env(FLOW_DIR)/6_2_droute
 
 # Route on M2 to M7
 # M1 serves only pin access, and M8 and M9 stay with the grid.
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $reports.drc.rpt -output_maze $reports.maze.log \
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $reports.drc.rpt -output_maze $reports.maze.log \
     -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 5 -verbose 1
 
 # Antennas
