@@ -97,7 +97,8 @@ $(eval $(call settings_stamp,place,$(SCAN_CHAINS) $(PLACE_DENSITY) $(GPL_TIMING_
 $(eval $(call settings_stamp,cts,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
 	$(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN)))
 
-$(eval $(call settings_stamp,route,$(GRT_ADJUSTMENT) $(GRT_ADJUSTMENT_M2) $(DRT_END_ITERATION)))
+$(eval $(call settings_stamp,route,$(GRT_ADJUSTMENT) $(GRT_ADJUSTMENT_M2)))
+$(eval $(call settings_stamp,droute,$(DRT_END_ITERATION)))
 $(eval $(call settings_stamp,finish,$(FILL_CELLS) $(TAP_CELL)))
 
 PLATFORM_SCRIPTS := flow/platform.tcl constraints/sova_flow.sdc constraints/sova_func.sdc
@@ -170,7 +171,7 @@ $(FLOW_DIR)/6_1_groute.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,flow/global_route
 
 # Detailed routing
 droute: $(FLOW_DIR)/6_2_droute.odb
-$(FLOW_DIR)/6_2_droute.odb: $(FLOW_DIR)/6_1_groute.odb $(call stamp,flow/detail_route.tcl) $(HASH_DIR)/route.settings
+$(FLOW_DIR)/6_2_droute.odb: $(FLOW_DIR)/6_1_groute.odb $(call stamp,flow/detail_route.tcl) $(HASH_DIR)/droute.settings
 	@echo "detailed routing"
 	@$(call run,$(OPENROAD) flow/detail_route.tcl,$(FLOW_DIR)/6_2_droute.log)
 	@grep -E "DRT-0199|Number of violations" $(FLOW_DIR)/6_2_droute.log | tail -n 2

@@ -14,6 +14,12 @@ global_connect
 check_supply_pins
 write_db $::env(FLOW_DIR)/6_final.odb
 
+# Draw the final layout without the power grid
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(FLOW_DIR)/6_final.png
+save_image -resolution 0.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(FLOW_DIR)/6_final_small.png
+
 # Netlist and DEF for streaming
 # The keep-out's routing obstructions are dropped from the DEF only, since they are no
 # shapes of the layout.
@@ -23,7 +29,3 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
 write_def $::env(FLOW_DIR)/6_final.def
-
-# Draw the final layout without the power grid
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $::env(FLOW_DIR)/6_final.png
