@@ -49,7 +49,7 @@ HOLD_MARGIN = 5
 # Routing and finishing
 GRT_ADJUSTMENT = 0.15
 GRT_ADJUSTMENT_M2 = 0.15
-DRT_END_ITERATION = 64
+DRT_END_ITERATION = 5
 FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 TAP_CELL = TAPCELL_ASAP7_75t_R
 PLATFORM_DIR := /opt/orfs/flow/platforms/asap7

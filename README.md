@@ -9,13 +9,13 @@ trellis memory. Soft outputs go to the LDPC decoder on a 64-bit link.
 The block is one flat ASAP7 level, `sova`, at 850 MHz with 15 SRAM
 macros.
 
-![sova after the clock tree](doc/images/sova_cts.png)
+![sova after detailed routing](doc/images/sova_final.png)
 
-The picture is the design after the clock tree and its repair (run
-cts-8): the capture row along the north edge, the kernel store turned MY
-beside it with the fitter's region below, the soft-output row in the
-south-east, the trellis core's region on the south edge, and the PLL
-keep-out (purple) in the south-west corner.
+The picture is the routed and filled design without its power grid (run
+droute-2): the capture row along the north edge, the kernel store beside
+it with the fitter below, the soft-output row in the south-east, the
+trellis core on the south edge, and the PLL keep-out (purple) in the
+south-west corner, where no signal wire runs.
 
 ## Targets and results
 
