@@ -55,3 +55,19 @@ adjustment of 0.15 sees no overflow there, and at 0.3 it needed 34
 iterations, so the region is the first suspect. A placement with the
 region at 45% utilization (80 um high instead of 60, same outline) was
 started beside the route in ``build/flowb`` to test that.
+
+Bounded route (droute-2)
+------------------------
+
+With ``DRT_END_ITERATION = 5`` the route repeated the first run's
+counts exactly and ended after 69 minutes with 5,625 violations, most of
+them shorts and end-of-line keep-outs on M2 to M4. The database is the
+one that the whole sign-off run judges. Closing the route is the next
+work: the placement density in the trellis region, the pin access at
+its edge and the router's iteration count are its levers.
+
+A trial placement with the trellis region at 45% (``build/flowb``)
+placed at -1 ps and reached -17.1 ps of setup and -4.4 ps of hold at FF
+after global routing, a little worse than groute-3. Its picture shows
+the cells still gathered at the global placer's density of 0.7, so a
+larger region alone does not spread them, and it was not routed.

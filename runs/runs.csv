@@ -17,3 +17,7 @@ cts-1,8,clock tree,,,,-0.335,,-0.060,,,clock_tree.rst
 cts-8,8,clock tree,88298,,11128,0.0037,0.000,0.0026,,,clock_tree.rst
 groute-2,8,global route,,,,-0.330,,-0.164,0,,global_route.rst
 groute-3,8,global route,88501,,11146,-0.0023,-0.0079,0.0001,0,,global_route.rst
+droute-1,8,detailed route,88501,,11146,,,,,6218 at iteration 4; stopped,detail_route.rst
+droute-2,8,detailed route,88501,,11146,,,,,5625,detail_route.rst
+flowb-groute,8,global route,88582,,11147,-0.0171,-0.0970,-0.0044,0,,detail_route.rst
+signoff-1,8,sign-off,88504,81833,11147,-0.0151,,-0.0115,,5639,signoff_first.rst

@@ -21,33 +21,43 @@ south-west corner, where no signal wire runs.
 
 | target (block implementation specification) | result | run |
 |---|---|---|
-| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | global route estimate: WNS -2.3 ps, TNS -7.9 ps; after the tree +3.7 ps | groute-3, cts-8 |
-| hold at SS and FF with 8 ps | global route estimate: +10.6 ps at SS, +0.1 ps at FF | groute-3 |
-| pass within 39,200 cycles, one trellis step a cycle | 39,005 cycles (`bench_pass_cycles`) | `signoff --only bench` |
-| about 50,000 cells, 8 to 16 states | 88,501 cells after global routing at 8 states (89,558 synthesized; 140,079 at 16 in the first cut) | groute-3, synth-8c, synth-16 |
-| 52% starting utilization, 2:1 outline | 51.98%, 362.340 x 181.170 um | place-8v |
-| PLL keep-out 20% x 30% with 3 um halo, no cells, no M1 to M7 | clean after placement and the tree; only M8, M9 and their vias cross it | `check_floorplan.py` on 4_place and 5_cts |
-| pins: samples west, soft outputs east, packets north | as placed | `check_floorplan.py` |
-| at most eight scan chains, scan shift at 100 MHz | 8 chains of 1,111 or 1,112 flops, each flushed in simulation | place-8v, `tests/scan_shift` |
-| SLVT at most 25% of cells | 0% | groute-3 |
-| signals on M1 to M7 | routing layers M2 to M7, M1 for pin access | groute-3 |
-| static IR drop 3% per rail | not yet run | |
-| GDS, LEF, timing model, netlist, constraints | `make views` written, run only on a placed database | runs/views.rst |
+| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | extracted: WNS -15.1 ps on 11 endpoints (TT +180 ps, FF +249 ps) | signoff-1 |
+| hold at SS and FF with 8 ps | +19.1 ps at SS, -11.5 ps at FF on 14 capture SRAM enable paths | signoff-1 |
+| scan shift at 100 MHz, at most eight chains | setup +1,737 ps at SS; 8 chains of 1,111 or 1,112 flops, all flushed in simulation | signoff-1, `tests/scan_shift` on droute-2 |
+| pass within 39,200 cycles, one trellis step a cycle | 39,005 cycles (`bench_pass_cycles`) | signoff-1 |
+| about 50,000 cells, 8 to 16 states | 88,504 placed cells at 8 states (89,538 synthesized; 140,079 at 16 in the first cut) | signoff-1, synth-16 |
+| 52% starting utilization, 2:1 outline | 51.97% at the floorplan, 362.340 x 181.170 um (goals pass) | signoff-1, `check_floorplan.py` |
+| PLL keep-out 20% x 30% with 3 um halo, no cells, no M1 to M7 | clean on the routed database; only M8, M9 and their vias cross it | `check_floorplan.py --routed` on droute-2 |
+| pins: samples west, soft outputs east, packets north | as placed | `check_floorplan.py --routed` |
+| SLVT at most 25% of cells | 0% | `check_floorplan.py --routed` |
+| signals on M1 to M7 | routed on M2 to M7; 5,639 router markers remain in the fitter region | signoff-1 |
+| static IR drop 3% per rail, 3 mW per 256x128 SRAM, 2 mW for 64x256 | 1.93% (13.5 mV) at 64.5 mW, each SRAM at its figure | signoff-power, `check_sram_power.py` |
+| clock | latency 362 ps, skew 58.3 ps, port skew 36.0 ps; slew 108 ps at TT on 66 leaf pins against 60 | signoff-1 |
+| GDS, LEF, timing model, netlist, constraints | GDS streamed; `make views` run only on a placed database | droute-2, runs/views.rst |
 
 Sign-off is the installed `signoff` command (version 1.6d), which the
 project needs and does not contain. Only SIGNOFF PASS signs the design
-off. The design is not signed off.
+off. The design is not signed off. The first whole run (signoff-1,
+runs/signoff_first.rst) ended in SIGNOFF FAIL with 22 checks passed and
+routing, drc, lvs, slack, clocks, electrical and record failed. Each miss
+now stands in signoff/pending with its figure; the run has not been
+repeated with that list.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the bit-exact reference model and its
 vectors, the full RTL at 8 states, frozen at commit 1cfe020, the
 self-checking testbench (twelve runs), the four-state reset check, the
-constraints by mode, and the flow from synthesis through global routing
-with its checks.
+constraints by mode, and the flow from synthesis to GDS with its own
+checks and the scan shift simulation.
 
-Open: detailed routing, fill and GDS of the full design and the whole
-sign-off run; IR drop and power; the hand-off views of the routed design.
+Open: detailed routing ends bounded at five iterations with 5,639
+markers in the fitter region beside the kernel store, which also holds
+the setup, electrical, DRC and LVS misses; hold on the capture SRAM
+enables at FF; clock slew on the leaves that carry SRAM clock pins; the
+kernel store's clock 1.3 ps outside the own clock check's window; the
+hand-off views of the routed design; a whole `make signoff` from a clean
+checkout; and the ECO.
 
 ## RTL freeze
 
