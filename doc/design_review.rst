@@ -100,8 +100,10 @@ First review
      - ``macro_mw`` is the stated figure less the Liberty power at the
        workload, the kernel store's clock is gated, and a script checks
        each SRAM's total.
-     - needs the routed design
-     - open
+     - ``scripts/check_sram_power.py`` on run signoff-1's table, which
+       caught the first setting; every SRAM at its figure after the fix
+       (run signoff-power)
+     - fixed
    * - R9
      - The trial fitter region lay under the capture row, and the
        kernel store's pins could not face the fitter.
