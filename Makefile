@@ -5,6 +5,8 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_DIR := build/flow
 HASH_DIR := $(FLOW_DIR)/hash
 THREADS ?= 8
+# Detailed routing may take more threads than the other stages, once nothing runs beside it
+ROUTE_THREADS ?= $(THREADS)
 
 # Synthesis
 NUM_STATES ?= 8
@@ -23,7 +25,7 @@ TAP_DISTANCE = 25
 PIN_MARGIN = 2
 REGION_MARGIN = 2
 TRELLIS_UTILIZATION = 0.6
-FITTER_UTILIZATION = 0.52
+FITTER_UTILIZATION = 0.45
 PACKET_STRIP = 20
 
 # Scan
@@ -32,6 +34,7 @@ SCAN_CHAINS = 8
 # Placement
 PLACE_DENSITY = 0.7
 GPL_TIMING_DRIVEN ?= 1
+GPL_ROUTABILITY_DRIVEN ?= 0
 CELL_PAD = 0
 SETUP_MARGIN = 0
 SLVT_IN_REPAIR = 0
@@ -42,6 +45,7 @@ MAX_ROUTING_LAYER = M7
 # Clock tree and repair
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_SRAM_BUFFER = BUFx8_ASAP7_75t_L
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 40
 HOLD_MARGIN = 5
@@ -49,7 +53,7 @@ HOLD_MARGIN = 5
 # Routing and finishing
 GRT_ADJUSTMENT = 0.15
 GRT_ADJUSTMENT_M2 = 0.15
-DRT_END_ITERATION = 5
+DRT_END_ITERATION = 12
 FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 TAP_CELL = TAPCELL_ASAP7_75t_R
 PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
@@ -60,8 +64,8 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 export FLOW_DIR THREADS NUM_STATES RTL_FILES CORE_UTILIZATION ASPECT_RATIO PLL_WIDTH PLL_HEIGHT \
 	PLL_HALO CORE_MARGIN MIN_CHANNEL MACRO_HALO TAP_DISTANCE PIN_MARGIN REGION_MARGIN \
-	TRELLIS_UTILIZATION FITTER_UTILIZATION PACKET_STRIP SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN CELL_PAD SETUP_MARGIN \
-	SLVT_IN_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER CTS_ROOT_BUFFER CTS_BUFFERS \
+	TRELLIS_UTILIZATION FITTER_UTILIZATION PACKET_STRIP SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD SETUP_MARGIN \
+	SLVT_IN_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_BUFFER \
 	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN GRT_ADJUSTMENT GRT_ADJUSTMENT_M2 \
 	DRT_END_ITERATION FILL_CELLS TAP_CELL
 export TMPDIR := /tmp
@@ -91,10 +95,10 @@ $(eval $(call settings_stamp,synth,$(NUM_STATES) $(RTL_FILES)))
 $(eval $(call settings_stamp,floorplan,$(CORE_UTILIZATION) $(ASPECT_RATIO) $(PLL_WIDTH) $(PLL_HEIGHT) \
 	$(PLL_HALO) $(CORE_MARGIN) $(MIN_CHANNEL) $(MACRO_HALO) $(TAP_DISTANCE) $(PIN_MARGIN) \
 	$(REGION_MARGIN) $(TRELLIS_UTILIZATION) $(FITTER_UTILIZATION) $(PACKET_STRIP)))
-$(eval $(call settings_stamp,place,$(SCAN_CHAINS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(CELL_PAD) $(SETUP_MARGIN) \
+$(eval $(call settings_stamp,place,$(SCAN_CHAINS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(CELL_PAD) $(SETUP_MARGIN) \
 	$(SLVT_IN_REPAIR) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER)))
 
-$(eval $(call settings_stamp,cts,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
+$(eval $(call settings_stamp,cts,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_SRAM_BUFFER) $(CTS_CLUSTER_SIZE) \
 	$(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN)))
 
 $(eval $(call settings_stamp,route,$(GRT_ADJUSTMENT) $(GRT_ADJUSTMENT_M2)))
@@ -119,7 +123,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(call stamp,flow/floorplan.t
 		$(HASH_DIR)/floorplan.settings
 	@echo "floorplan"
 	@$(call run,$(OPENROAD) flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
-	@grep -E "^(synthesized|outline|PLL|pin channels|trellis|fitter|utilization)" $(FLOW_DIR)/2_floorplan.log
+	@grep -E "^(synthesized|outline|PLL|pin channels|trellis|fitter|expect|utilization)" $(FLOW_DIR)/2_floorplan.log
 
 # Scan swap and power grid
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -173,7 +177,7 @@ $(FLOW_DIR)/6_1_groute.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,flow/global_route
 droute: $(FLOW_DIR)/6_2_droute.odb
 $(FLOW_DIR)/6_2_droute.odb: $(FLOW_DIR)/6_1_groute.odb $(call stamp,flow/detail_route.tcl) $(HASH_DIR)/droute.settings
 	@echo "detailed routing"
-	@$(call run,$(OPENROAD) flow/detail_route.tcl,$(FLOW_DIR)/6_2_droute.log)
+	@$(call run,THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl,$(FLOW_DIR)/6_2_droute.log)
 	@grep -E "DRT-0199|Number of violations" $(FLOW_DIR)/6_2_droute.log | tail -n 2
 
 # Fill, final database, netlist and DEF
@@ -224,11 +228,13 @@ own-checks: check-routed check-sram-power scan-shift four-state
 
 # Sign-off
 # The whole run of the command, then the project's own scripts. A failure of either
-# fails the target, after both have run.
+# fails the target, after both have run. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/6_final.gds
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/sova.toml -j $(SIGNOFF_CORES) > build/signoff/sova.log 2>&1 || status=1; \
+	signoff run signoff/sova.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff/sova.log; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status

@@ -332,7 +332,12 @@ cross it.
      - the 64x256 macro east of the capture row, flush with the north
        edge, turned MY so that its pins face east
    * - fitter region
-     - a fenced region below the kernel store, x 230.3 to 285.6 um
+     - a fenced rectangle east of the kernel store, facing its pins,
+       x 265.6 to 303.1 um, y 86.6 um to the north edge, for the fitter
+       and the kernel store's wrapper
+   * - expected-sample region
+     - a fenced rectangle below the kernel store, x 230.3 to 263.6 um,
+       y 86.6 to 131.8 um
    * - trellis region
      - a fenced region on the south edge east of the keep-out, x 77.5 to
        228.3 um, y 0.5 to 60.5 um, for the branch, ACS and SOVA units
@@ -350,9 +355,11 @@ with points on the M9 straps under each 16 um pad.
 
 The clock tree starts at ``clk`` and uses LVT buffers. The SRAM clock
 pins and the kernel store's clock gate are taken off the tree while it is
-built and then joined to the nearest leaf of the register tree, so that
-the SRAMs are clocked with the registers around them. The kernel store's
-gate stands beside the SRAM's clock pin and is an ``ICGx4_ASAP7_75t_R``.
+built. Each SRAM then gets a buffer of its own beside its clock pin, of
+the leaves' size, driven from the net above the nearest register leaf,
+so that the SRAMs are clocked at the leaves' level with the registers
+around them. The kernel store's gate stands beside the SRAM's clock pin
+in the same place of the tree and is an ``ICGx4_ASAP7_75t_R``.
 Setup is repaired at SS and hold at SS and FF in one session. Signals
 route on M2 to M7, and M1 serves only pin access.
 

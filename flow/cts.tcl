@@ -76,7 +76,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels \
     -repair_clock_nets -dont_use_dummy_load
 
-# Hang each SRAM clock pin on the nearest leaf net of the register tree
+# Hang each SRAM clock pin on the register tree at the level of its leaves
 # A leaf net is one that a tree buffer drives and that reaches register clock pins.
 # Leaves behind a clock gate are passed over by tracing each one up to the port.
 proc ungated {net} {
@@ -112,6 +112,15 @@ foreach net [$block getNets] {
     }
 }
 puts "[llength $leaves] leaf nets"
+
+# Each SRAM gets a clock buffer of its own beside its pin, driven from the net
+# above the nearest leaf, so that it sits at the leaves' level. Hung on a leaf
+# net as a load, the SRAM's 25 fF pin at the end of a long wire slowed that
+# leaf's clock to 108 ps of slew at TT and put the SRAM 30 ps after the
+# registers at FF, which broke hold on its enable (run signoff-1). The kernel
+# store's clock gate takes the same place instead of a buffer.
+set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set count 0
 foreach iterm $sram_pins {
     lassign [$iterm getAvgXY] found x y
     set best ""
@@ -124,9 +133,32 @@ foreach iterm $sram_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set leaf_buffer ""
+    foreach leaf_iterm [$best getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+            set leaf_buffer [$leaf_iterm getInst]
+        }
+    }
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set name "clkbuf_sram_$count"
+        incr count
+        set buffer [odb::dbInst_create $block $sram_buffer $name]
+        set net [odb::dbNet_create $block "${name}_clk"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set driven "$name on [$parent getName]"
+    } else {
+        $iterm connect $parent
+        set driven [$parent getName]
+    }
+    puts [format "%s/%s from %s, beside leaf %s %.1f um away" [$inst getName] [[$iterm getMTerm] getName] \
+        $driven [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Legalize and save the tree

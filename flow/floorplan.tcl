@@ -261,44 +261,95 @@ set_io_pin_constraint -group -order -pin_names [port_names {scan_en scan_in* sca
     -region bottom:[span [expr {$clock_x + $pin_margin}] [expr {$softout_start - $pin_margin}]]
 place_pins -hor_layers M4 -ver_layers M5
 
-# Region for a set of units
-# Members are found by their hierarchical instance names and held in the
-# region's group, which is what the placers read.
-proc create_region {name units boxes} {
+# Region for a set of cells
+# Members are found by their hierarchical instance names (with either separator
+# that flattening leaves) and held in the region's group, which is what the
+# placers read. Macros stay out of groups.
+proc unit_insts {units} {
     global block
+    set insts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        foreach unit $units {
+            if {[string match $unit/* $name] || [string match $unit.* $name]} {
+                lappend insts $inst
+                break
+            }
+        }
+    }
+    return $insts
+}
+proc insts_area {insts} {
+    global dbu
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}
+proc create_region {name insts boxes} {
+    global block
+    if {[llength $insts] == 0} {
+        error "region $name has no cells"
+    }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     foreach box $boxes {
         odb::dbBox_create $region {*}$box
     }
     set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [$block getInsts] {
-        foreach unit $units {
-            if {[string match $unit/* [$inst getName]]} {
-                $group addInst $inst
-                incr count
-                break
-            }
-        }
-    }
-    if {$count == 0} {
-        error "region $name has no cells"
+    foreach inst $insts {
+        $group addInst $inst
     }
 }
-proc unit_area {units} {
-    global block dbu
-    set area 0.0
-    foreach inst [$block getInsts] {
-        foreach unit $units {
-            if {[string match $unit/* [$inst getName]]} {
-                set master [$inst getMaster]
-                set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-                break
+
+# Glue logic that synthesis left without a unit's name
+# A cell with no unit name joins a region's cells when most of the cells on its
+# nets (nets of up to 32 pins, macros not counted) are that region's. Without this, the inverters
+# between the kernel store's write-data registers and the SRAM's pins were placed
+# with the top level, on the macro's edge, and could not be legalized outside the
+# fitter region. Two passes take in short chains of such cells.
+proc adopt_glue {owner_var regions} {
+    global block
+    upvar $owner_var owner
+    set adopted [dict create]
+    foreach pass {1 2} {
+        set joins {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[info exists owner($name)] || ![string match _* $name]} continue
+            if {[[$inst getMaster] getType] ne "CORE"} continue
+            array unset votes
+            set total 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set iterms [$net getITerms]
+                if {[llength $iterms] > 32} continue
+                foreach other $iterms {
+                    set other_inst [$other getInst]
+                    set other_name [$other_inst getName]
+                    if {$other_name eq $name || [[$other_inst getMaster] isBlock]} continue
+                    incr total
+                    if {[info exists owner($other_name)]} {
+                        incr votes($owner($other_name))
+                    }
+                }
+            }
+            foreach region $regions {
+                if {[info exists votes($region)] && 2 * $votes($region) > $total} {
+                    lappend joins $name $region $inst
+                }
             }
         }
+        foreach {name region inst} $joins {
+            set owner($name) $region
+            dict lappend adopted $region $inst
+        }
     }
-    return $area
+    return $adopted
 }
 set region_margin [expr {round($::env(REGION_MARGIN) * $dbu)}]
 
@@ -306,8 +357,8 @@ set region_margin [expr {round($::env(REGION_MARGIN) * $dbu)}]
 # It spans from the keep-out's halo to the soft-output row, and takes the height
 # that holds its cells at its own utilization, which is above the core's because
 # the trellis holds most of the logic.
-set trellis_units {u_branch u_acs u_sova}
-set trellis_area [unit_area $trellis_units]
+set trellis_insts [unit_insts {u_branch u_acs u_sova}]
+set trellis_area [insts_area $trellis_insts]
 set trellis_x1 [expr {$keepout_x + $region_margin}]
 set trellis_x2 [expr {$softout_start - $region_margin}]
 set trellis_span [expr {double($trellis_x2 - $trellis_x1) / $dbu}]
@@ -316,36 +367,56 @@ if {$trellis_y2 > $north_y - $region_margin} {
     error [format "trellis region needs %.1f um up to the capture row at %.1f um" \
         {*}[microns [list $trellis_y2 [expr {$north_y - $region_margin}]]]]
 }
-create_region trellis $trellis_units [list [list $trellis_x1 $core_y1 $trellis_x2 $trellis_y2]]
+create_region trellis $trellis_insts [list [list $trellis_x1 $core_y1 $trellis_x2 $trellis_y2]]
 puts [format "trellis region %.1f um2 of cells, x %s y %s um" $trellis_area \
     [span $trellis_x1 $trellis_x2] [span $core_y1 $trellis_y2]]
 
-# Fitter and expected samples east of and below the kernel store
-# The region grows east until it holds its cells at its utilization, and
-# leaves the north-east corner to the packet interface.
-set fitter_units {u_fitter u_expect}
-set fitter_area [unit_area $fitter_units]
-set fitter_x1 $kernel_x
+# Fitter east of the kernel store, expected samples below it
+# Each region is one rectangle with no macro in it: the global placer spreads a
+# region's cells over the region's bounding box and counts no macro there, so an
+# L round the kernel store put a third of the fitter on the macro, and
+# legalization then packed it at 95% against the store's pins (run droute-2).
+# The fitter's rectangle faces the store's pins, runs from the soft-output row
+# to the north edge, and grows east until it holds its cells at its utilization,
+# leaving the north-east corner to the packet interface. The kernel store's
+# wrapper joins it, since the legalizer keeps cells of no group out of a region
+# and its registers belong at the store's pins.
+set fitter_insts [unit_insts {u_fitter u_kernel}]
+set expect_insts [unit_insts {u_expect}]
+foreach {region insts} [list trellis $trellis_insts fitter $fitter_insts expect $expect_insts] {
+    foreach inst $insts {
+        set owner([$inst getName]) $region
+    }
+}
+set adopted [adopt_glue owner {fitter expect}]
+foreach region {fitter expect} {
+    set glue [expr {[dict exists $adopted $region] ? [dict get $adopted $region] : {}}]
+    puts [format "%s region adopts %d glue cells" $region [llength $glue]]
+    lappend ${region}_insts {*}$glue
+}
+set fitter_area [insts_area $fitter_insts]
+set fitter_x1 [expr {$kernel_x + $kernel_width + $region_margin}]
 set fitter_y1 [expr {$softout_top + $region_margin}]
-set fitter_y2 [expr {$kernel_y - $region_margin}]
-set fitter_east [expr {$kernel_x + $kernel_width + $region_margin}]
 set fitter_limit [expr {$core_x2 - round($::env(PACKET_STRIP) * $dbu)}]
 set needed [expr {$fitter_area / $::env(FITTER_UTILIZATION) * $dbu * $dbu}]
-set fitter_x2 $fitter_east
+set fitter_x2 $fitter_x1
 while {$fitter_x2 < $fitter_limit} {
     set fitter_x2 [expr {$fitter_x2 + $site_width}]
-    set held [expr {double($fitter_x2 - $fitter_x1) * ($fitter_y2 - $fitter_y1) \
-        + double($fitter_x2 - $fitter_east) * ($core_y2 - $fitter_y2)}]
-    if {$held >= $needed} break
+    if {double($fitter_x2 - $fitter_x1) * ($core_y2 - $fitter_y1) >= $needed} break
 }
 if {$fitter_x2 >= $fitter_limit} {
     error "fitter region reaches the packet interface"
 }
-create_region fitter $fitter_units [list \
-    [list $fitter_x1 $fitter_y1 $fitter_x2 $fitter_y2] \
-    [list $fitter_east $fitter_y2 $fitter_x2 $core_y2]]
+create_region fitter $fitter_insts [list [list $fitter_x1 $fitter_y1 $fitter_x2 $core_y2]]
 puts [format "fitter region %.1f um2 of cells, x %s y %s um" $fitter_area \
     [span $fitter_x1 $fitter_x2] [span $fitter_y1 $core_y2]]
+set expect_area [insts_area $expect_insts]
+set expect_x1 $kernel_x
+set expect_x2 [expr {$fitter_x1 - $region_margin}]
+set expect_y2 [expr {$kernel_y - $region_margin}]
+create_region expect $expect_insts [list [list $expect_x1 $fitter_y1 $expect_x2 $expect_y2]]
+puts [format "expect region %.1f um2 of cells, x %s y %s um" $expect_area \
+    [span $expect_x1 $expect_x2] [span $fitter_y1 $expect_y2]]
 
 # Report the utilization as defined for the outline
 set core_area [expr {double($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]

@@ -20,8 +20,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Place with the regions
 # Timing-driven placement reweights nets from the resizer's estimate, which takes
 # about twenty minutes an iteration at 140,000 cells, so a setting can leave it out.
+# Routability-driven placement inflates the cells where the router's estimate
+# is crowded, such as before the kernel store's 774 pins.
 set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
-global_placement {*}$timing_driven -timing_driven_net_reweight_overflow {30} \
+set routability_driven [expr {$::env(GPL_ROUTABILITY_DRIVEN) ? "-routability_driven" : ""}]
+global_placement {*}$timing_driven -timing_driven_net_reweight_overflow {30} {*}$routability_driven \
     -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
 write_db $::env(FLOW_DIR)/4_1_global.odb

@@ -26,8 +26,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Add new cells to the region they stand in
 # Repair buffers join no group, and the legalizer keeps cells of no group out of a
 # region, which would push them away from the paths they serve. A cell counts as
-# in a region anywhere in its bounding box, which for the fitter region includes
-# the kernel store, where repair can drop buffers on the macro.
+# in a region anywhere in its bounding box (each region is one rectangle).
 foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
     set boxes [$region getBoundaries]

@@ -16,8 +16,7 @@ proc read_corner_libs {} {
 # Add new cells to the region they stand in
 # Repair buffers join no group, and the legalizer keeps cells of no group out of a
 # region, which would push them away from the paths they serve. A cell counts as
-# in a region anywhere in its bounding box, which for the fitter region includes
-# the kernel store, where repair can drop buffers on the macro. Port buffers start
+# in a region anywhere in its bounding box (each region is one rectangle). Port buffers start
 # on the die edge, outside the rows, so a cell is first moved into the core.
 proc add_new_cells_to_regions {} {
     set block [ord::get_db_block]
