@@ -25,8 +25,6 @@ TAP_DISTANCE = 25
 PIN_MARGIN = 2
 REGION_MARGIN = 2
 TRELLIS_UTILIZATION = 0.6
-FITTER_UTILIZATION = 0.45
-PACKET_STRIP = 20
 
 # Scan
 SCAN_CHAINS = 8
@@ -64,7 +62,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 export FLOW_DIR THREADS NUM_STATES RTL_FILES CORE_UTILIZATION ASPECT_RATIO PLL_WIDTH PLL_HEIGHT \
 	PLL_HALO CORE_MARGIN MIN_CHANNEL MACRO_HALO TAP_DISTANCE PIN_MARGIN REGION_MARGIN \
-	TRELLIS_UTILIZATION FITTER_UTILIZATION PACKET_STRIP SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD SETUP_MARGIN \
+	TRELLIS_UTILIZATION SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD SETUP_MARGIN \
 	SLVT_IN_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_BUFFER \
 	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN GRT_ADJUSTMENT GRT_ADJUSTMENT_M2 \
 	DRT_END_ITERATION FILL_CELLS TAP_CELL
@@ -94,7 +92,7 @@ endef
 $(eval $(call settings_stamp,synth,$(NUM_STATES) $(RTL_FILES)))
 $(eval $(call settings_stamp,floorplan,$(CORE_UTILIZATION) $(ASPECT_RATIO) $(PLL_WIDTH) $(PLL_HEIGHT) \
 	$(PLL_HALO) $(CORE_MARGIN) $(MIN_CHANNEL) $(MACRO_HALO) $(TAP_DISTANCE) $(PIN_MARGIN) \
-	$(REGION_MARGIN) $(TRELLIS_UTILIZATION) $(FITTER_UTILIZATION) $(PACKET_STRIP)))
+	$(REGION_MARGIN) $(TRELLIS_UTILIZATION)))
 $(eval $(call settings_stamp,place,$(SCAN_CHAINS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(CELL_PAD) $(SETUP_MARGIN) \
 	$(SLVT_IN_REPAIR) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER)))
 
@@ -123,7 +121,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(call stamp,flow/floorplan.t
 		$(HASH_DIR)/floorplan.settings
 	@echo "floorplan"
 	@$(call run,$(OPENROAD) flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
-	@grep -E "^(synthesized|outline|PLL|pin channels|trellis|fitter|expect|utilization)" $(FLOW_DIR)/2_floorplan.log
+	@grep -E "^(synthesized|outline|PLL|pin channels|trellis|utilization)" $(FLOW_DIR)/2_floorplan.log
 
 # Scan swap and power grid
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -146,7 +144,7 @@ $(FLOW_DIR)/4_2_stitch.odb: $(FLOW_DIR)/4_1_global.odb $(call stamp,flow/scan_st
 	@echo "scan stitch"
 	@$(call run,$(OPENROAD_PYTHON) flow/scan_stitch.py $< $@ $(FLOW_DIR)/4_scan_chains.txt,$(FLOW_DIR)/4_2_stitch.log)
 	@cat $(FLOW_DIR)/4_scan_chains.txt
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_2_stitch.odb $(call stamp,flow/place.tcl $(PLATFORM_SCRIPTS)) \
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_2_stitch.odb $(call stamp,flow/place.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) \
 		$(HASH_DIR)/place.settings
 	@echo "placement repair and legalization"
 	@$(call run,$(OPENROAD) flow/place.tcl,$(FLOW_DIR)/4_place.log)

@@ -331,13 +331,9 @@ cross it.
    * - kernel store
      - the 64x256 macro east of the capture row, flush with the north
        edge, turned MY so that its pins face east
-   * - fitter region
-     - a fenced rectangle east of the kernel store, facing its pins,
-       x 265.6 to 303.1 um, y 86.6 um to the north edge, for the fitter
-       and the kernel store's wrapper
-   * - expected-sample region
-     - a fenced rectangle below the kernel store, x 230.3 to 263.6 um,
-       y 86.6 to 131.8 um
+   * - fitter and expected samples
+     - no region: placed by their nets east of and below the kernel
+       store, at the core's density
    * - trellis region
      - a fenced region on the south edge east of the keep-out, x 77.5 to
        228.3 um, y 0.5 to 60.5 um, for the branch, ACS and SOVA units

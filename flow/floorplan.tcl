@@ -305,52 +305,6 @@ proc create_region {name insts boxes} {
     }
 }
 
-# Glue logic that synthesis left without a unit's name
-# A cell with no unit name joins a region's cells when most of the cells on its
-# nets (nets of up to 32 pins, macros not counted) are that region's. Without this, the inverters
-# between the kernel store's write-data registers and the SRAM's pins were placed
-# with the top level, on the macro's edge, and could not be legalized outside the
-# fitter region. Two passes take in short chains of such cells.
-proc adopt_glue {owner_var regions} {
-    global block
-    upvar $owner_var owner
-    set adopted [dict create]
-    foreach pass {1 2} {
-        set joins {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[info exists owner($name)] || ![string match _* $name]} continue
-            if {[[$inst getMaster] getType] ne "CORE"} continue
-            array unset votes
-            set total 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-                set iterms [$net getITerms]
-                if {[llength $iterms] > 32} continue
-                foreach other $iterms {
-                    set other_inst [$other getInst]
-                    set other_name [$other_inst getName]
-                    if {$other_name eq $name || [[$other_inst getMaster] isBlock]} continue
-                    incr total
-                    if {[info exists owner($other_name)]} {
-                        incr votes($owner($other_name))
-                    }
-                }
-            }
-            foreach region $regions {
-                if {[info exists votes($region)] && 2 * $votes($region) > $total} {
-                    lappend joins $name $region $inst
-                }
-            }
-        }
-        foreach {name region inst} $joins {
-            set owner($name) $region
-            dict lappend adopted $region $inst
-        }
-    }
-    return $adopted
-}
 set region_margin [expr {round($::env(REGION_MARGIN) * $dbu)}]
 
 # Trellis core south of centre
@@ -371,52 +325,16 @@ create_region trellis $trellis_insts [list [list $trellis_x1 $core_y1 $trellis_x
 puts [format "trellis region %.1f um2 of cells, x %s y %s um" $trellis_area \
     [span $trellis_x1 $trellis_x2] [span $core_y1 $trellis_y2]]
 
-# Fitter east of the kernel store, expected samples below it
-# Each region is one rectangle with no macro in it: the global placer spreads a
-# region's cells over the region's bounding box and counts no macro there, so an
-# L round the kernel store put a third of the fitter on the macro, and
-# legalization then packed it at 95% against the store's pins (run droute-2).
-# The fitter's rectangle faces the store's pins, runs from the soft-output row
-# to the north edge, and grows east until it holds its cells at its utilization,
-# leaving the north-east corner to the packet interface. The kernel store's
-# wrapper joins it, since the legalizer keeps cells of no group out of a region
-# and its registers belong at the store's pins.
-set fitter_insts [unit_insts {u_fitter u_kernel}]
-set expect_insts [unit_insts {u_expect}]
-foreach {region insts} [list trellis $trellis_insts fitter $fitter_insts expect $expect_insts] {
-    foreach inst $insts {
-        set owner([$inst getName]) $region
-    }
-}
-set adopted [adopt_glue owner {fitter expect}]
-foreach region {fitter expect} {
-    set glue [expr {[dict exists $adopted $region] ? [dict get $adopted $region] : {}}]
-    puts [format "%s region adopts %d glue cells" $region [llength $glue]]
-    lappend ${region}_insts {*}$glue
-}
-set fitter_area [insts_area $fitter_insts]
-set fitter_x1 [expr {$kernel_x + $kernel_width + $region_margin}]
-set fitter_y1 [expr {$softout_top + $region_margin}]
-set fitter_limit [expr {$core_x2 - round($::env(PACKET_STRIP) * $dbu)}]
-set needed [expr {$fitter_area / $::env(FITTER_UTILIZATION) * $dbu * $dbu}]
-set fitter_x2 $fitter_x1
-while {$fitter_x2 < $fitter_limit} {
-    set fitter_x2 [expr {$fitter_x2 + $site_width}]
-    if {double($fitter_x2 - $fitter_x1) * ($core_y2 - $fitter_y1) >= $needed} break
-}
-if {$fitter_x2 >= $fitter_limit} {
-    error "fitter region reaches the packet interface"
-}
-create_region fitter $fitter_insts [list [list $fitter_x1 $fitter_y1 $fitter_x2 $core_y2]]
-puts [format "fitter region %.1f um2 of cells, x %s y %s um" $fitter_area \
-    [span $fitter_x1 $fitter_x2] [span $fitter_y1 $core_y2]]
-set expect_area [insts_area $expect_insts]
-set expect_x1 $kernel_x
-set expect_x2 [expr {$fitter_x1 - $region_margin}]
-set expect_y2 [expr {$kernel_y - $region_margin}]
-create_region expect $expect_insts [list [list $expect_x1 $fitter_y1 $expect_x2 $expect_y2]]
-puts [format "expect region %.1f um2 of cells, x %s y %s um" $expect_area \
-    [span $expect_x1 $expect_x2] [span $fitter_y1 $expect_y2]]
+# Fitter and expected samples
+# They have no region: the global placer places them by their nets, east of and
+# below the kernel store, at the core's density. A region is spread by the placer
+# over its bounding box, so an L round the kernel store put a third of the fitter
+# on the macro and legalization packed it at 95% against the store's pins (run
+# droute-2). Rectangles east of and below the store then stopped legalization
+# twice (run place-9): first on the cells of no group that the placer drops at
+# the store's pins, which found no free site outside the regions within reach
+# (DPL-0036), then, once those joined the nearest region, in the legalizer's
+# placement of the regions' cells (DPL-0017).
 
 # Report the utilization as defined for the outline
 set core_area [expr {double($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]

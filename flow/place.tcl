@@ -1,5 +1,6 @@
 # Mamore-SOVA placement repair and legalization
 source flow/platform.tcl
+source flow/stage.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(FLOW_DIR)/4_2_stitch.odb
@@ -23,28 +24,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-# Add new cells to the region they stand in
-# Repair buffers join no group, and the legalizer keeps cells of no group out of a
-# region, which would push them away from the paths they serve. A cell counts as
-# in a region anywhere in its bounding box (each region is one rectangle).
-foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    set boxes [$region getBoundaries]
-    set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-    set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-    set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-    set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
-        lassign [$inst getLocation] x y
-        if {$x1 <= $x && $x < $x2 && $y1 <= $y && $y < $y2} {
-            $group addInst $inst
-            incr count
-        }
-    }
-    puts "added $count cells to region [$region getName]"
-}
+# Add new cells to the region they stand in (flow/stage.tcl)
+add_new_cells_to_regions
 
 # Legalize
 detailed_placement

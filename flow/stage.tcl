@@ -16,31 +16,72 @@ proc read_corner_libs {} {
 # Add new cells to the region they stand in
 # Repair buffers join no group, and the legalizer keeps cells of no group out of a
 # region, which would push them away from the paths they serve. A cell counts as
-# in a region anywhere in its bounding box (each region is one rectangle). Port buffers start
+# in a region anywhere in its bounding box (each region is one rectangle). A cell
+# that stands on a macro or within 5 um of it, where the placer drops cells for
+# the macro's pins, joins the nearest region within 10 um, since the legalizer
+# finds no place for a cell of no group where every free site near it belongs
+# to a region (DPL-0036). Port buffers start
 # on the die edge, outside the rows, so a cell is first moved into the core.
 proc add_new_cells_to_regions {} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {10 * $dbu}]
+    set apron [expr {5 * $dbu}]
     set core [$block getCoreArea]
+    set boxes {}
     foreach region [$block getRegions] {
-        set group [lindex [$region getGroups] 0]
-        set boxes [$region getBoundaries]
-        set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-        set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-        set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-        set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-        set count 0
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
-            if {[[$inst getMaster] getType] ne "CORE"} continue
-            lassign [$inst getLocation] x y
-            set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
-            set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
-            if {$x1 <= $x && $x < $x2 && $y1 <= $y && $y < $y2} {
-                $group addInst $inst
-                incr count
+        set outline [$region getBoundaries]
+        lappend boxes [list [lindex [$region getGroups] 0] \
+            [tcl::mathfunc::min {*}[lmap box $outline {$box xMin}]] \
+            [tcl::mathfunc::min {*}[lmap box $outline {$box yMin}]] \
+            [tcl::mathfunc::max {*}[lmap box $outline {$box xMax}]] \
+            [tcl::mathfunc::max {*}[lmap box $outline {$box yMax}]]]
+    }
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] - $apron}] [expr {[$box yMin] - $apron}] \
+                [expr {[$box xMax] + $apron}] [expr {[$box yMax] + $apron}]]
+        }
+    }
+    array set count {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        lassign [$inst getLocation] x y
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+        set on_macro 0
+        foreach macro $macros {
+            lassign $macro mx1 my1 mx2 my2
+            if {$mx1 <= $x && $x < $mx2 && $my1 <= $y && $y < $my2} {
+                set on_macro 1
+                break
             }
         }
-        puts "added $count cells to region [$region getName]"
+        set best ""
+        set best_distance 0
+        foreach entry $boxes {
+            lassign $entry group x1 y1 x2 y2
+            set dx [expr {max($x1 - $x, 0, $x - $x2 + 1)}]
+            set dy [expr {max($y1 - $y, 0, $y - $y2 + 1)}]
+            set distance [expr {$dx + $dy}]
+            if {$distance == 0 || ($on_macro && $distance <= $reach)} {
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $group
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best ne ""} {
+            $best addInst $inst
+            incr count([$best getName])
+        }
+    }
+    foreach entry $boxes {
+        set name [[lindex $entry 0] getName]
+        puts "added [expr {[info exists count($name)] ? $count($name) : 0}] cells to region $name"
     }
 }
 
