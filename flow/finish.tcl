@@ -3,7 +3,7 @@ source flow/platform.tcl
 source flow/stage.tcl
 set_thread_count $::env(THREADS)
 
-read_db $::env(FLOW_DIR)/6_2_droute.odb
+read_db $::env(FLOW_DIR)/6_3_eco.odb
 set block [ord::get_db_block]
 
 # Fill every empty site

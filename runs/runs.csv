@@ -21,3 +21,10 @@ droute-1,8,detailed route,88501,,11146,,,,,6218 at iteration 4; stopped,detail_r
 droute-2,8,detailed route,88501,,11146,,,,,5625,detail_route.rst
 flowb-groute,8,global route,88582,,11147,-0.0171,-0.0970,-0.0044,0,,detail_route.rst
 signoff-1,8,sign-off,88504,81833,11147,-0.0151,,-0.0115,,5639,signoff_first.rst
+place-9a,8,placement,,,,,,,,legalization failed (DPL-0036),placement_9.rst
+place-9b,8,placement,,,,,,,,legalization failed (DPL-0017),placement_9.rst
+place-9,8,placement,84977,,10816,-0.003,-0.018,,,,signoff_second.rst
+cts-9,8,clock tree,87357,,11054,0.0024,0.000,0.0040,,,signoff_second.rst
+groute-9,8,global route,87443,,11064,-0.0169,-0.2115,0.0036,0,,signoff_second.rst
+droute-9,8,detailed route,87443,,11064,,,,,0,signoff_second.rst
+signoff-2,8,sign-off,87446,81833,11064,-0.0191,,-0.0070,,0,signoff_second.rst
