@@ -52,6 +52,11 @@ HOLD_MARGIN = 5
 GRT_ADJUSTMENT = 0.15
 GRT_ADJUSTMENT_M2 = 0.15
 DRT_END_ITERATION = 12
+# The closing ECO stage stays out of the default flow: its new route failed
+# sign-off's DRC, LVS and routing checks (run signoff-3), where the detailed
+# route without it is clean (run signoff-2)
+CLOSING_ECO ?= 0
+FINAL_INPUT := $(if $(filter 1,$(CLOSING_ECO)),6_3_eco,6_2_droute)
 ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 10
 ECO_SLEW_MARGIN = 10
@@ -68,7 +73,7 @@ export FLOW_DIR THREADS NUM_STATES RTL_FILES CORE_UTILIZATION ASPECT_RATIO PLL_W
 	TRELLIS_UTILIZATION SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD SETUP_MARGIN \
 	SLVT_IN_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_BUFFER \
 	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN GRT_ADJUSTMENT GRT_ADJUSTMENT_M2 \
-	DRT_END_ITERATION ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN FILL_CELLS TAP_CELL
+	DRT_END_ITERATION ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN FINAL_INPUT FILL_CELLS TAP_CELL
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
@@ -105,7 +110,7 @@ $(eval $(call settings_stamp,cts,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_SRAM_BU
 $(eval $(call settings_stamp,route,$(GRT_ADJUSTMENT) $(GRT_ADJUSTMENT_M2)))
 $(eval $(call settings_stamp,droute,$(DRT_END_ITERATION)))
 $(eval $(call settings_stamp,eco,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(DRT_END_ITERATION)))
-$(eval $(call settings_stamp,finish,$(FILL_CELLS) $(TAP_CELL)))
+$(eval $(call settings_stamp,finish,$(FINAL_INPUT) $(FILL_CELLS) $(TAP_CELL)))
 
 PLATFORM_SCRIPTS := flow/platform.tcl constraints/sova_flow.sdc constraints/sova_func.sdc
 
@@ -182,19 +187,19 @@ $(FLOW_DIR)/6_2_droute.odb: $(FLOW_DIR)/6_1_groute.odb $(call stamp,flow/detail_
 	@$(call run,THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl,$(FLOW_DIR)/6_2_droute.log)
 	@grep -E "DRT-0199|Number of violations" $(FLOW_DIR)/6_2_droute.log | tail -n 2
 
-# Closing ECO on the routed database: repair on extracted parasitics, reroute of
-# the changed nets
+# Closing ECO on the routed database: repair on extracted parasitics, then a new
+# route
 eco: $(FLOW_DIR)/6_3_eco.odb
 $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_2_droute.odb $(call stamp,flow/eco_close.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) \
-		$(HASH_DIR)/cts.settings $(HASH_DIR)/eco.settings
+		$(HASH_DIR)/cts.settings $(HASH_DIR)/route.settings $(HASH_DIR)/eco.settings
 	@echo "closing ECO"
 	@$(call run,THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_close.tcl,$(FLOW_DIR)/6_3_eco.log)
-	@grep -E "^(before|[0-9]+ (register|nets))|DRT-0199" $(FLOW_DIR)/6_3_eco.log | tail -n 5
+	@grep -E "^(before|[0-9]+ (register|nets))|DRT-0199" $(FLOW_DIR)/6_3_eco.log | tail -n 4
 	@cat $(FLOW_DIR)/6_3_eco.summary.txt
 
 # Fill, final database, netlist and DEF
 final: $(FLOW_DIR)/6_final.odb
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_3_eco.odb $(call stamp,flow/finish.tcl) $(HASH_DIR)/finish.settings
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_INPUT).odb $(call stamp,flow/finish.tcl) $(HASH_DIR)/finish.settings
 	@echo "fill"
 	@$(call run,$(OPENROAD) flow/finish.tcl,$(FLOW_DIR)/6_final.log)
 

@@ -109,8 +109,10 @@ First review
        kernel store's pins could not face the fitter.
      - minor
      - The capture row is packed to the west, the kernel store is turned
-       MY, and the fitter lies east of and below it.
-     - floorplan picture and check (run place-8)
+       MY, and the fitter lies east of and below it (from place-9 placed
+       by its nets, without a region, runs/placement_9.rst).
+     - floorplan picture and check (run place-8); routed clean in
+       signoff-2
      - passed
 
 Second review

@@ -357,7 +357,11 @@ so that the SRAMs are clocked at the leaves' level with the registers
 around them. The kernel store's gate stands beside the SRAM's clock pin
 in the same place of the tree and is an ``ICGx4_ASAP7_75t_R``.
 Setup is repaired at SS and hold at SS and FF in one session. Signals
-route on M2 to M7, and M1 serves only pin access.
+route on M2 to M7, and M1 serves only pin access. A closing ECO stage on
+the routed database repairs the last misses on extracted parasitics
+(setup and hold with 10 ps of margin, slew with 10%), gives a buffer of
+its own to any register that the tree left on a branch net, moves only
+new and resized cells, and routes the design again before fill.
 
 RTL freeze
 ~~~~~~~~~~

@@ -1,8 +1,10 @@
 # Mamore-SOVA closing ECO on the routed database
 # The last setup, hold, slew and clock slew misses of the routed design are
-# repaired on extracted parasitics. Only new and resized cells move, and only the
-# nets whose pins changed or moved lose their wires and are routed again; every
-# other wire stays as detailed routing left it.
+# repaired on extracted parasitics, and only new and resized cells move. Then the
+# design is routed again from new guides. Rerouting only the changed nets, with
+# global_route -start_incremental in a session that had not routed, gave guides
+# for every net: the router reassigned all tracks over the kept wires, broke the
+# connectivity of many nets and crashed (run eco-1).
 source flow/platform.tcl
 source flow/stage.tcl
 set_thread_count $::env(THREADS)
@@ -57,7 +59,6 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set before [net_signatures]
-global_route -start_incremental
 
 # Register clock pins on a net that also drives tree buffers
 # Such a register is clocked one level early, at the end of a long branch net,
@@ -121,23 +122,27 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Take the wires off every net whose pins changed or moved
+# Count the nets whose pins changed or moved, then route the whole design again
 set after [net_signatures]
 set touched 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial]} continue
     if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    incr touched
+}
+puts "$touched nets changed"
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    incr touched
 }
-puts "$touched nets changed and are routed again"
-global_route -end_incremental -congestion_report_file $reports.congestion.rpt
-
-# Route the changed nets
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(GRT_ADJUSTMENT_M2)
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports.congestion.rpt
 detailed_route -output_drc $reports.drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 if {![design_is_routed]} {
     error "unrouted nets remain"

@@ -3,7 +3,8 @@ source flow/platform.tcl
 source flow/stage.tcl
 set_thread_count $::env(THREADS)
 
-read_db $::env(FLOW_DIR)/6_3_eco.odb
+# The detailed route, or the closing ECO with CLOSING_ECO=1
+read_db $::env(FLOW_DIR)/$::env(FINAL_INPUT).odb
 set block [ord::get_db_block]
 
 # Fill every empty site

@@ -236,3 +236,14 @@ the clock check's extraction branch has not run on the design. No
 sign-off power run exists either, so the SRAM power check has read only
 the tables that ``tests/checks/power_table.py`` writes. The final
 utilization figure waits for the routed database.
+
+Selftest on the place-9 databases (selftest-9)
+----------------------------------------------
+
+``make selftest-checks`` on ``4_place.odb`` and ``5_cts.odb`` of the
+clean-checkout run (signoff-2's flow): the good inputs passed (floorplan,
+clock, SRAM power), and every check failed on its bad input:
+utilization 54.28%, SLVT 30.00%, a cell and two M1 to M7 shapes in the
+keep-out, a misplaced ``smp_`` pin, a capture macro in R0, a signal
+shape above M7, an unclocked register, an SRAM clock outside its window,
+an SRAM at 3.083 mW, a missing and an unparsed power table.

@@ -28,3 +28,8 @@ cts-9,8,clock tree,87357,,11054,0.0024,0.000,0.0040,,,signoff_second.rst
 groute-9,8,global route,87443,,11064,-0.0169,-0.2115,0.0036,0,,signoff_second.rst
 droute-9,8,detailed route,87443,,11064,,,,,0,signoff_second.rst
 signoff-2,8,sign-off,87446,81833,11064,-0.0191,,-0.0070,,0,signoff_second.rst
+views-routed,8,views,87873,,,-0.0128,,0.0040,,,views.rst
+eco-1,8,closing ECO,,,,,,,,router crashed (checkConnectivity),eco_close.rst
+eco-2,8,closing ECO,87870,,11096,-0.0128,-0.0575,0.0012,,0,eco_close.rst
+signoff-3,8,sign-off,87873,81833,11096,-0.0128,,0.0040,,43015,signoff_third.rst
+selftest-9,8,own checks,,,,,,,,every check failed on its bad input,own_checks.rst

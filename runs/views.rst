@@ -159,3 +159,32 @@ Not tested
 - The GDS copy, which ran on a stand-in file.
 - The abstract in a chip-level router, and the models in a chip-level
   sign-off run.
+
+Views of the routed design (views-routed)
+-----------------------------------------
+
+``make views THREADS=2`` on the final database of eco-2 (87,870 cells,
+routed and filled), with extracted parasitics, beside the sign-off run
+signoff-3; 6 minutes in all. Each corner was written in a session of its
+own. Read from the logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - result
+   * - ``sova.gds``, ``sova.lef``, ``sova.v``
+     - copied GDS; abstract with the PLL keep-out blocked on M1 to M7;
+       netlist without the 30 physical-only masters
+   * - ``sova_SS/TT/FF.spef``
+     - 89,996 nets each
+   * - ``sova_SS/TT/FF.lib``
+     - 189 pins, every signal pin with an arc; clock tree path 318.6 to
+       415.2 ps at SS, 234.8 to 311.3 ps at TT, 187.7 to 251.9 ps at FF
+   * - ``sova_func.sdc``
+     - as read on the layout: setup -12.8 ps at SS, hold +4.0 ps at FF
+   * - ``sova_shift.sdc``
+     - setup +1,712.4 ps at SS, hold +4.0 ps at FF
+
+The views were not read back in fresh sessions for this run (the
+views-read step above was done on the placed database only).
