@@ -108,3 +108,15 @@ Own scripts, same run: routed floorplan check pass (final utilization
 SRAMs 369.4 to 446.1 ps, kernel store 446.1 ps); SRAM power pass (each
 at 3.000 or 2.000 mW); scan shift pass on all eight chains (869 s) and
 its selftest pass; four-state pass.
+
+Check of the rewritten pending list (signoff-quick)
+---------------------------------------------------
+
+After the closing ECO was left out of the default flow, fill and GDS were
+made again from the detailed route in the main build, and ``signoff run
+signoff/sova.toml --only lock,slack,clocks,electrical,record -j 12``
+read it: the same figures as signoff-2 to the last digit (setup
+-19.081 ps, hold -6.999 ps, clock slew 90.859 ps, 22 slew pins at SS),
+slack, clocks and electrical OPEN under the new rows, lock and record
+PASS (``SIGNOFF PARTIAL``). routing, drc and lvs were not rerun with the
+rows removed.
