@@ -421,10 +421,46 @@ Configuration registers
    * -
      -
      - 5:4
-     - reserved, stored and read back as written
+     - ``extrinsic_scale``, scale of the reliability before the
+       soft-output write (late change)
      - 0
 
 All other bits read as 0. ``SO_CTRL`` is held in the soft-output store.
+
+``extrinsic_scale`` scales the reliability r (bits 2:0 of each soft
+output) before the output is written to the soft-output store, and
+leaves the decided bit as it is. The quotient is rounded down. Like every
+field, the scale is copied when the ``PASS`` command is accepted. In the
+frozen design, without the late change, bits 5:4 are only stored and read
+back, and every code writes r unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``extrinsic_scale``
+     - scale
+     - reliability written
+     - for r = 0 to 7
+   * - 0
+     - 1
+     - r
+     - 0 1 2 3 4 5 6 7
+   * - 1
+     - 3/4
+     - floor(3r/4)
+     - 0 0 1 2 3 3 4 5
+   * - 2
+     - 1/2
+     - floor(r/2)
+     - 0 0 1 1 2 2 3 3
+   * - 3
+     - 1
+     - r
+     - 0 1 2 3 4 5 6 7
+
+The soft outputs on ``so_`` carry the scaled reliability. A later fit
+reads only the decided bit from the store, so the scale never changes a
+fit.
 
 Samples
 -------

@@ -31,6 +31,13 @@ STRESS_MU_SHIFT = 3
 STRESS_SET = [224, 224, 0, 0, 0, 6, -5, 4, -3, 2, -1, 700, 700, 700, -700, 40, -30, 20, -10, 5, -3]
 EXTREME_SET = [1200 if i % 2 == 0 else -1200 for i in range(model.COEFFICIENTS)]
 
+# Extrinsic scale of the late change, as SO_CTRL bits 5:4
+WORKLOAD_SCALES = (1, 2, 3)
+COMMANDS_SCALE_A = 2
+COMMANDS_REL_SHIFT_DURING_A = REL_SHIFT_PASS1B
+COMMANDS_SCALE_DURING_A = 1
+COMMANDS_SCALE_DURING_B = 3
+
 
 def write_hex(path, words, digits):
     """Write one value a line in plain hex for $readmemh."""
@@ -159,6 +166,8 @@ def make_main(folder, num_states, bits, samples):
     figures["pass2_bit_errors"] = bit_errors(pass2, bits)
     figures["error_power"] = power
     figures["fitted"] = fitted
+    figures["pass1_decisions"] = model.decisions_of(pass1)
+    figures["pass2_decisions"] = model.decisions_of(pass2)
 
     count = model.CODEWORD_BITS
     print(f"  bit errors: pass 1 {figures['pass1_bit_errors']} ({figures['pass1_bit_errors'] / count:.2e}), "
@@ -212,6 +221,82 @@ def make_stress(folder, num_states, samples):
           f"{figures['stress1_narrow_window_changes']} and {figures['stress1_wide_window_changes']}, "
           f"error power {power}")
     return figures
+
+
+def workload_scale_packets():
+    """CONFIG_WRITE packets before the scaled passes of the workload, and their PASS."""
+    configs = [model.config_write_command(model.SO_CTRL, model.so_ctrl(model.REL_SHIFT_RESET, scale))
+               for scale in WORKLOAD_SCALES]
+    return configs, model.pass_command(ZONE, fit_enable=True, write_back=False)
+
+
+def commands_scale_packets():
+    """CONFIG_WRITE packets before pass A, during pass A and with pass B waiting."""
+    values = (model.so_ctrl(model.REL_SHIFT_RESET, COMMANDS_SCALE_A),
+              model.so_ctrl(COMMANDS_REL_SHIFT_DURING_A, COMMANDS_SCALE_DURING_A),
+              model.so_ctrl(model.REL_SHIFT_RESET, COMMANDS_SCALE_DURING_B))
+    return [model.config_write_command(model.SO_CTRL, value) for value in values]
+
+
+def make_eco(folder, num_states, samples, figures):
+    """Write the extrinsic-scale vectors of one trellis size and return their figures."""
+    start = media.nominal_coefficients()
+    fitted = figures["fitted"]
+    eco = {}
+
+    # workload passes 3 to 5, each fitted from the zone's set against the pass before
+    configs, pass_packet = workload_scale_packets()
+    write_hex(folder / "workload_config.hex", [word for packet in configs for word in packet], 8)
+    decisions = figures["pass2_decisions"]
+    eco["workload_powers"] = []
+    for number, scale in enumerate(WORKLOAD_SCALES, start=3):
+        fit_set, power = timed(f"workload pass {number} fit", model.fit, samples, decisions, fitted, MU_SHIFT)
+        soft = timed(f"workload pass {number} detect, scale {scale}", model.detect,
+                     samples, fit_set, num_states, model.REL_SHIFT_RESET, model.Detector, scale)
+        write_hex(folder / f"workload_pass{number}_so.hex", model.so_beats(soft), 16)
+        write_hex(folder / f"workload_pass{number}_done.hex", model.pass_done_status(ZONE, True, power), 8)
+        unscaled = model.detect(samples, fit_set, num_states, model.REL_SHIFT_RESET)
+        if soft != [model.scaled_output(value, scale) for value in unscaled]:
+            raise RuntimeError(f"scale {scale} changed more than the reliabilities")
+        eco["workload_powers"].append(power)
+        eco[f"workload_pass{number}_changed"] = sum(x != y for x, y in zip(soft, unscaled))
+        decisions = model.decisions_of(soft)
+
+    # commands passes A to C, each taking the scale written before its PASS
+    write_hex(folder / "commands_config.hex", [word for packet in commands_scale_packets() for word in packet], 8)
+    pass_a = timed("commands pass A detect", model.detect, samples, start, num_states,
+                   model.REL_SHIFT_RESET, model.Detector, COMMANDS_SCALE_A)
+    fit_set, power = model.fit(samples, figures["pass1_decisions"], start, MU_SHIFT)
+    if fit_set != fitted or power != figures["error_power"]:
+        raise RuntimeError("pass B does not fit the set of pass 2")
+    pass_b = timed("commands pass B detect", model.detect, samples, fitted, num_states,
+                   COMMANDS_REL_SHIFT_DURING_A, model.Detector, COMMANDS_SCALE_DURING_A)
+    pass_c = timed("commands pass C detect", model.detect, samples, fitted, num_states,
+                   model.REL_SHIFT_RESET, model.Detector, COMMANDS_SCALE_DURING_B)
+    for name, soft in (("a", pass_a), ("b", pass_b), ("c", pass_c)):
+        write_hex(folder / f"commands_{name}_so.hex", model.so_beats(soft), 16)
+    eco["commands_a_changed"] = sum(x != model.scaled_output(x, COMMANDS_SCALE_A) for x in pass_a)
+
+    print(f"  scale: workload error powers {' '.join(str(p) for p in eco['workload_powers'])}, "
+          f"outputs changed by the scale in passes 3 to 5: {eco['workload_pass3_changed']} "
+          f"{eco['workload_pass4_changed']} {eco['workload_pass5_changed']}")
+    return eco
+
+
+def write_eco_params(folder, num_states, eco):
+    """Write the extrinsic-scale parameters as name and value pairs."""
+    configs, pass_packet = workload_scale_packets()
+    lines = [f"num_states {num_states}", f"zone {ZONE}", f"workload_pass_header {pass_packet[0]:08x}"]
+    for number, (scale, config) in enumerate(zip(WORKLOAD_SCALES, configs), start=3):
+        lines.append(f"workload_pass{number}_so_ctrl {config[1]:02x}")
+        lines.append(f"workload_pass{number}_scale {scale}")
+    for number, power in enumerate(eco["workload_powers"], start=3):
+        lines.append(f"workload_pass{number}_error_power {power}")
+    for name, packet in zip(("commands_before_a", "commands_during_a", "commands_during_b"),
+                            commands_scale_packets()):
+        lines.append(f"{name}_so_ctrl {packet[1]:02x}")
+    (folder / "params.txt").write_text("\n".join(lines) + "\n")
+    print("  wrote params.txt")
 
 
 def write_params(folder, num_states, figures):
@@ -315,6 +400,34 @@ def readme(results):
         ("``params.txt``", "zones, shifts, header words and figures as name and value pairs"),
     ]
 
+    configs, scale_pass = workload_scale_packets()
+    commands_configs = commands_scale_packets()
+    eco_rows = [
+        ("workload ``PASS`` (fit, no write-back)", f"``{words(scale_pass)}``"),
+    ]
+    for number, (scale, config) in enumerate(zip(WORKLOAD_SCALES, configs), start=3):
+        eco_rows.append((f"``CONFIG_WRITE`` before workload pass {number}",
+                         f"``{words(config)}`` (``SO_CTRL`` = {config[1]}, scale field {scale})"))
+    for label, config in zip(("before pass A", "during pass A", "with pass B waiting"), commands_configs):
+        eco_rows.append((f"``CONFIG_WRITE`` {label}",
+                         f"``{words(config)}`` (``SO_CTRL`` = {config[1]}, scale field {config[1] >> 4})"))
+    eco_files = [
+        ("``workload_config.hex``", "three ``CONFIG_WRITE`` packets, one before each of workload passes 3 to 5"),
+        ("``workload_pass3_so.hex`` to ``workload_pass5_so.hex``", "2,304 expected ``so_data`` beats, 64 bits"),
+        ("``workload_pass3_done.hex`` to ``workload_pass5_done.hex``", "expected ``PASS_DONE`` packet, 3 words"),
+        ("``commands_config.hex``", "three ``CONFIG_WRITE`` packets of run ``commands``, 2 words each"),
+        ("``commands_a_so.hex`` to ``commands_c_so.hex``", "2,304 expected ``so_data`` beats of passes A to C"),
+        ("``params.txt``", "header words, register values and error powers as name and value pairs"),
+    ]
+    eco_figures = []
+    for num_states, figures in results:
+        eco_figures.append((
+            f"{num_states}",
+            " ".join(str(power) for power in figures["workload_powers"]),
+            ", ".join(str(figures[f"workload_pass{number}_changed"]) for number in (3, 4, 5)),
+            f"{figures['commands_a_changed']}",
+        ))
+
     return f""".. Generated by model/make_cases.py. Do not edit: run the generator again.
 
 Test vectors
@@ -401,13 +514,54 @@ decisions, and the error power and fitted set of stress pass 2.
 
 {rst_table(("NUM_STATES", "clamped entries", "window changes", "error power", "fitted set"),
            stress_figures)}
+
+Extrinsic scale
+---------------
+
+The late change scales the reliability of every soft output by the
+``SO_CTRL`` field in bits 5:4 before it is written: field 1 gives
+floor(3r/4), field 2 gives floor(r/2), and fields 0 and 3 leave r as it
+is. The decided bit is never scaled. A pass takes the field as it was
+when its ``PASS`` command was accepted. Folders ``eco/s16`` and ``eco/s8``
+hold the vectors of the ECO's testbench on the synthetic sector, which
+extend two runs of the frozen testbench.
+
+Run ``workload`` continues after its ``KERNEL_READ`` with three passes,
+each a ``PASS`` with fit and without write-back of zone {ZONE}, so each
+fits the zone's set from pass 2 against the decisions of the pass
+before it. Before each pass, one ``CONFIG_WRITE`` of
+``workload_config.hex`` keeps ``rel_shift`` = {model.REL_SHIFT_RESET} and sets the
+scale field to {", ".join(str(scale) for scale in WORKLOAD_SCALES[:-1])} and {WORKLOAD_SCALES[-1]} in turn.
+Expect ``workload_passN_so.hex`` and ``workload_passN_done.hex`` for
+passes 3 to 5, and then ``pass2_kernel.hex`` again from a ``KERNEL_READ``.
+
+Run ``commands`` writes the first packet of ``commands_config.hex`` in
+place of its ``SO_CTRL`` write during the capture, the second in place
+of the write during pass A, and the third in place of the write while
+pass B waits. It drops the ``SO_CTRL`` write before pass B, so pass B
+runs with the value written during pass A, and it adds pass C, a
+``PASS`` without fit of zone {ZONE} after pass B, which runs with the value
+written while pass B waited. Pass A expects ``commands_a_so.hex`` and
+``pass1_done.hex``, pass B ``commands_b_so.hex`` and ``pass2_done.hex``,
+and pass C ``commands_c_so.hex`` and ``pass1_done.hex``. Pass C has
+field 3, so its outputs equal ``pass2_so.hex``.
+
+{rst_table(("item", "value"), eco_rows)}
+
+{rst_table(("file", "contents"), eco_files)}
+
+The table gives the error powers of workload passes 3 to 5, the soft
+outputs that the scale changes in each, and those that it changes in
+pass A of run ``commands``.
+
+{rst_table(("NUM_STATES", "error powers", "outputs scaled", "pass A scaled"), eco_figures)}
 """
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test vectors of the sova block.")
     default = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
-    parser.add_argument("--out", type=pathlib.Path, default=default, help="folder for s16/ and s8/")
+    parser.add_argument("--out", type=pathlib.Path, default=default, help="folder for s16/, s8/ and eco/")
     arguments = parser.parse_args()
     begin = time.perf_counter()
 
@@ -426,6 +580,12 @@ def main():
         figures = make_main(folder, num_states, bits, samples)
         figures.update(make_stress(folder, num_states, stress_samples))
         write_params(folder, num_states, figures)
+        print(f"NUM_STATES {num_states}, extrinsic scale")
+        eco_folder = arguments.out / "eco" / f"s{num_states}"
+        eco_folder.mkdir(parents=True, exist_ok=True)
+        eco = make_eco(eco_folder, num_states, samples, figures)
+        write_eco_params(eco_folder, num_states, eco)
+        figures.update(eco)
         results.append((num_states, figures))
 
     (arguments.out / "README.rst").write_text(readme(results))

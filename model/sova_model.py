@@ -55,6 +55,7 @@ FIT_CTRL = 0
 SO_CTRL = 1
 MU_SHIFT_RESET = 2
 REL_SHIFT_RESET = 9
+SCALE_RESET = 0
 
 
 # Arithmetic helpers
@@ -129,6 +130,22 @@ def branch_metric_table(coeffs, num_states=16):
     return error * error
 
 
+# Extrinsic scale
+
+def extrinsic_scale(reliability, scale=SCALE_RESET):
+    """Reliability after the SO_CTRL scale field: 1 gives 3/4, 2 gives 1/2, 0 and 3 give 1."""
+    if scale == 1:
+        return (3 * reliability) >> 2
+    if scale == 2:
+        return reliability >> 1
+    return reliability
+
+
+def scaled_output(value, scale=SCALE_RESET):
+    """A 4-bit soft output with its reliability scaled and its decided bit kept."""
+    return (value & 8) | extrinsic_scale(value & 7, scale)
+
+
 # Detector
 
 class Detector:
@@ -136,8 +153,9 @@ class Detector:
 
     window = RELIABILITY_WINDOW
 
-    def __init__(self, coeffs, num_states=16, rel_shift=REL_SHIFT_RESET):
+    def __init__(self, coeffs, num_states=16, rel_shift=REL_SHIFT_RESET, scale=SCALE_RESET):
         self.rel_shift = rel_shift
+        self.scale = scale
         self.tail_width = tail_bits(num_states)
         self.tail_mask = (1 << self.tail_width) - 1
         self.metric_table = branch_metric_table(coeffs, num_states)
@@ -190,9 +208,9 @@ class Detector:
         self.differences = difference
 
     def soft_output(self):
-        """Oldest survivor bit of state 0 with its reliability, as {bit, reliability}."""
+        """Oldest survivor bit of state 0 with its scaled reliability, as {bit, reliability}."""
         bit = int(self.survivors[0] >> (SURVIVOR_DEPTH - 1)) & 1
-        return (bit << 3) | int(self.reliabilities[0, SURVIVOR_DEPTH - 1])
+        return (bit << 3) | extrinsic_scale(int(self.reliabilities[0, SURVIVOR_DEPTH - 1]), self.scale)
 
 
 def flush_steps(num_states):
@@ -200,9 +218,10 @@ def flush_steps(num_states):
     return state_bits(num_states) + SURVIVOR_DEPTH - 1
 
 
-def detect(samples, coeffs, num_states=16, rel_shift=REL_SHIFT_RESET, detector_class=Detector):
+def detect(samples, coeffs, num_states=16, rel_shift=REL_SHIFT_RESET, detector_class=Detector,
+           scale=SCALE_RESET):
     """Detect a codeword of signed 8-bit samples and return its 4-bit soft outputs in order."""
-    detector = detector_class(coeffs, num_states, rel_shift)
+    detector = detector_class(coeffs, num_states, rel_shift, scale)
     length = len(samples)
     latency = flush_steps(num_states)
     padded = [int(y) for y in samples] + [0] * latency
@@ -406,9 +425,9 @@ def status_read_command():
     return [header(STATUS_READ, 0, 0)]
 
 
-def so_ctrl(rel_shift, reserved=0):
-    """SO_CTRL register value."""
-    return (rel_shift & 0xF) | ((reserved & 0x3) << 4)
+def so_ctrl(rel_shift, scale=SCALE_RESET):
+    """SO_CTRL register value, with the extrinsic scale field in bits 5:4."""
+    return (rel_shift & 0xF) | ((scale & 0x3) << 4)
 
 
 def fit_ctrl(mu_shift):

@@ -242,3 +242,26 @@ def test_decisions_follow_written_bits(sector):
     print(f"bit errors: pass 1 {errors[0]}, pass 2 {errors[1]}")
     assert errors[0] < 0.05 * len(bits)
     assert errors[1] < 0.7 * errors[0]
+
+
+def test_extrinsic_scale():
+    print("checking the extrinsic scale of the late change")
+    expected = {0: list(range(8)), 1: [0, 0, 1, 2, 3, 3, 4, 5], 2: [0, 0, 1, 1, 2, 2, 3, 3], 3: list(range(8))}
+    for scale, reliabilities in expected.items():
+        assert [model.extrinsic_scale(r, scale) for r in range(8)] == reliabilities
+        for value in range(16):
+            assert model.scaled_output(value, scale) == (value & 8) | reliabilities[value & 7]
+    assert [model.extrinsic_scale(r) for r in range(8)] == list(range(8))
+    assert model.so_ctrl(9) == 9 and model.so_ctrl(11, 1) == 0x1B and model.so_ctrl(9, 3) == 0x39
+
+    # scale only the written outputs, never the reliabilities that the update carries
+    _, samples = media.sector(5, count=400)
+    start = media.nominal_coefficients()
+    for num_states in (8, 16):
+        unscaled = model.detect(samples, start, num_states, 8)
+        assert model.detect(samples, start, num_states, 8, model.Detector, 0) == unscaled
+        assert len(set(value & 7 for value in unscaled)) == 8
+        for scale in (1, 2, 3):
+            scaled = model.detect(samples, start, num_states, 8, model.Detector, scale)
+            assert scaled == [model.scaled_output(value, scale) for value in unscaled]
+            assert model.decisions_of(scaled) == model.decisions_of(unscaled)

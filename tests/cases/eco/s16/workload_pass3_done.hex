@@ -1,0 +1,3 @@
+da2200da
+0032a4bd
+00000000

@@ -1,0 +1,3 @@
+da2200da
+0031e3b6
+00000000

@@ -1,0 +1,3 @@
+da2200da
+0031edb9
+00000000

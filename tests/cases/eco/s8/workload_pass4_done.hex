@@ -1,0 +1,3 @@
+da2200da
+003199c8
+00000000
