@@ -376,17 +376,48 @@ sign-off holds the die to that width and height. From the freeze on, an
 RTL change needs a reason from a report, a review or a failing test, and
 the bench's coverage runs in CI.
 
+One change to ``rtl/`` followed the freeze, in the fitter. Run signoff-2
+missed setup in mode ``func`` at SS by -19.1 ps, from
+``u_control.state[1]`` to ``u_fitter/acc_sum[199]`` through buffer trees
+of fanout 108 and 52, because the fitter's load is a decode of the
+sequencer's state and reached every accumulator and coefficient bit as
+one net. The fitter now registers the load in flip-flops of its own, one
+for each of the 21 accumulator terms, one for the prediction stages and
+one for the error-power stages, with a copy of the update enable for each
+term. It registers the kernel store's set with the load, because a
+command's read can replace the read data in the next cycle. The
+accumulators therefore load one cycle later, still six cycles ahead of
+the first replayed sample, and the bench's pass still takes 39,005
+cycles.
+
 Late change
 -----------
 
 The extrinsic scale is taken as an ECO after first sign-off. The
-reserved field of ``SO_CTRL`` (bits 5:4) selects it: 0 for 1, 1 for 3/4,
-2 for 1/2, and 3 for 1. The scale applies to the reliability magnitude
-before the write, as floor(3r/4) or floor(r/2), and leaves the decided
-bit alone. Like every configuration field, the scale a pass uses is the
-one written before its ``PASS`` command was accepted: the ECO copies the
-field into two spare flip-flops of an existing scan chain when the pass
-is accepted, and a write during the pass changes only the next one. The
-ECO's bench repeats run ``commands`` with the scale written during a
+reserved field of ``SO_CTRL`` (bits 5:4) becomes ``extrinsic_scale``: 0
+for 1, 1 for 3/4, 2 for 1/2, and 3 for 1. With r the 3-bit reliability
+of a soft output, the value written to the soft-output store is
+{bit, floor(3r/4)} at 3/4 and {bit, floor(r/2)} at 1/2. The decided bit
+is never changed, so the fit's decisions and the hard output are those of
+the frozen design at every code.
+
+Like every configuration field, the scale a pass uses is the one written
+before its ``PASS`` command was accepted. The soft-output store copies
+the field into two registers of its own (``extrinsic_scale``) in the same
+cycle as ``rel_shift``, and a write during a pass changes only the next
+one. The previous pass has written its last soft output before a new
+``PASS`` can be accepted, so a copy never changes a pass in flight.
+
+The scale is applied in ``sova_softout``, between the detector's soft
+output and the register that packs 32 outputs a word, once for all
+lanes. It adds no pipeline stage, so the soft-output latency, the write
+order against the drain and the link are as in the frozen design. At
+code 0 the patched RTL behaves exactly as the frozen RTL. The change is
+the patch ``eco/rtl.patch``, which ``make eco-rtl`` applies to a copy of
+``rtl/`` in ``build/eco/rtl/``. The frozen RTL stays as it is, so make
+still rebuilds the frozen database from it. The ECO is a script on the
+frozen routed database.
+
+The ECO's bench repeats run ``commands`` with the scale written during a
 pass and checks that the pass keeps its scale and the next pass takes
 the new one.

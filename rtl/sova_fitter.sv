@@ -46,6 +46,12 @@ module sova_fitter (
     logic gate_enable;
     logic busy;
 
+    logic               load_predict;
+    logic               load_power;
+    logic [TERMS-1:0]   load_term;
+    logic [TERMS-1:0]   update_term;
+    logic [251:0]       set_q;
+
     logic [11:0] sample_count;
     logic [2:0]  mu_shift_q;
     logic        input_valid;
@@ -103,9 +109,10 @@ module sova_fitter (
     logic                   power_last;
 
     // Gate the clock outside a fit
+    // One load copy holds the clock on for the cycle in which the copies act.
     assign busy = input_valid | regressor_valid | tree_valid | error_valid | magnitude_valid
                 | square_valid | power_last | fit_done;
-    assign gate_enable = busy | fit_valid | load | reset;
+    assign gate_enable = busy | fit_valid | load | load_predict | reset;
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -114,8 +121,50 @@ module sova_fitter (
         .gated_clk   (fitter_clk)
     );
 
+    // Copy the load into each group of registers
+    // The load is a decode of the sequencer's state, and as one net it reached every
+    // accumulator bit through buffer trees across the fitter. Each group takes its own copy,
+    // kept as a separate flop. The copies act one cycle after the load, still six cycles
+    // ahead of the first replayed sample.
+    (* keep *) always_ff @(posedge fitter_clk) begin
+        if (reset) begin
+            load_predict <= 1'b0;
+        end else begin
+            load_predict <= load;
+        end
+    end
+
+    (* keep *) always_ff @(posedge fitter_clk) begin
+        if (reset) begin
+            load_power <= 1'b0;
+        end else begin
+            load_power <= load;
+        end
+    end
+
+    for (genvar i = 0; i < TERMS; i++) begin : g_load
+        (* keep *) always_ff @(posedge fitter_clk) begin
+            if (reset) begin
+                load_term[i] <= 1'b0;
+            end else begin
+                load_term[i] <= load;
+            end
+        end
+    end
+
+    // Hold the set for the delayed load
+    // The kernel store can return a command's read in the cycle after the pass's read, so the
+    // set is taken in the same cycle as the load.
+    always_ff @(posedge fitter_clk) begin
+        if (reset) begin
+            set_q <= '0;
+        end else begin
+            set_q <= set_in;
+        end
+    end
+
     // Register the inputs
-    // Samples past the window are dropped, and a sample in the cycle of load is lost.
+    // Samples past the window are dropped, and a sample in the cycle after load is lost.
     always_ff @(posedge fitter_clk) begin
         if (reset) begin
             mu_shift_q <= '0;
@@ -125,7 +174,7 @@ module sova_fitter (
     end
 
     always_ff @(posedge fitter_clk) begin
-        if (reset | load) begin
+        if (reset | load_predict) begin
             sample_count <= '0;
             input_valid <= 1'b0;
             input_last <= 1'b0;
@@ -147,7 +196,7 @@ module sova_fitter (
     assign next_history = {history[9:0], input_decision};
 
     always_ff @(posedge fitter_clk) begin
-        if (reset | load) begin
+        if (reset | load_predict) begin
             history <= '0;
             positive_count <= '0;
             regressor_sample <= '0;
@@ -223,7 +272,7 @@ module sova_fitter (
     );
 
     always_ff @(posedge fitter_clk) begin
-        if (reset | load) begin
+        if (reset | load_predict) begin
             tree_sum <= '0;
             tree_carry <= '0;
             tree_signs <= '0;
@@ -242,7 +291,7 @@ module sova_fitter (
     assign difference = tree_sum + tree_carry;
 
     always_ff @(posedge fitter_clk) begin
-        if (reset | load) begin
+        if (reset | load_predict) begin
             error <= '0;
             error_signs <= '0;
             error_valid <= 1'b0;
@@ -277,39 +326,46 @@ module sova_fitter (
 
         assign resolved[i] = acc_sum[i] + acc_carry[i];
         assign resolved_coeffs[12*i +: 12] = resolved[i][ACC_WIDTH-1:8];
-    end
 
-    always_ff @(posedge fitter_clk) begin
-        if (reset) begin
-            acc_sum <= '0;
-            acc_carry <= '0;
-        end else if (load) begin
-            for (int i = 0; i < TERMS; i++) begin
-                acc_sum[i] <= {set_in[12*i +: 12], 8'h00};
+        // Copy the update enable for the term
+        (* keep *) always_ff @(posedge fitter_clk) begin
+            if (reset) begin
+                update_term[i] <= 1'b0;
+            end else begin
+                update_term[i] <= tree_valid;
             end
-            acc_carry <= '0;
-        end else if (error_valid) begin
-            acc_sum <= next_sum;
-            acc_carry <= next_carry;
         end
-    end
 
-    // Resolve the coefficients every cycle
-    // The predictor reads this register, so the update of sample k reaches the prediction of
-    // sample k+4 and no sooner.
-    always_ff @(posedge fitter_clk) begin
-        if (reset) begin
-            coeffs <= '0;
-        end else if (load) begin
-            coeffs <= set_in;
-        end else begin
-            coeffs <= resolved_coeffs;
+        always_ff @(posedge fitter_clk) begin
+            if (reset) begin
+                acc_sum[i] <= '0;
+                acc_carry[i] <= '0;
+            end else if (load_term[i]) begin
+                acc_sum[i] <= {set_q[12*i +: 12], 8'h00};
+                acc_carry[i] <= '0;
+            end else if (update_term[i]) begin
+                acc_sum[i] <= next_sum[i];
+                acc_carry[i] <= next_carry[i];
+            end
+        end
+
+        // Resolve the coefficient every cycle
+        // The predictor reads this register, so the update of sample k reaches the prediction
+        // of sample k+4 and no sooner.
+        always_ff @(posedge fitter_clk) begin
+            if (reset) begin
+                coeffs[12*i +: 12] <= '0;
+            end else if (load_term[i]) begin
+                coeffs[12*i +: 12] <= set_q[12*i +: 12];
+            end else begin
+                coeffs[12*i +: 12] <= resolved_coeffs[12*i +: 12];
+            end
         end
     end
 
     // Take the error magnitude
     always_ff @(posedge fitter_clk) begin
-        if (reset | load) begin
+        if (reset | load_power) begin
             magnitude <= '0;
             magnitude_valid <= 1'b0;
             magnitude_last <= 1'b0;
@@ -331,7 +387,7 @@ module sova_fitter (
     );
 
     always_ff @(posedge fitter_clk) begin
-        if (reset | load) begin
+        if (reset | load_power) begin
             square_sum_q <= '0;
             square_carry_q <= '0;
             square_valid <= 1'b0;
@@ -355,7 +411,7 @@ module sova_fitter (
     );
 
     always_ff @(posedge fitter_clk) begin
-        if (reset | load) begin
+        if (reset | load_power) begin
             power_sum <= '0;
             power_carry <= '0;
             power_last <= 1'b0;
@@ -370,7 +426,7 @@ module sova_fitter (
 
     // Resolve the error power after the last sample
     always_ff @(posedge fitter_clk) begin
-        if (reset | load) begin
+        if (reset | load_power) begin
             error_power <= '0;
             fit_done <= 1'b0;
         end else begin
