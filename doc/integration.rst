@@ -1,45 +1,156 @@
 Integration notes
 =================
 
-The drive SoC carries two ``sova`` blocks, one per actuator. Each is a
-flat hard macro with its own clock from the channel PLL and no other
-clock. This page tells you what the block expects of its neighbours.
+The drive SoC carries two copies of the ``sova`` block, one per actuator.
+Each is a flat hard macro with one clock from the channel PLL, and the
+two share nothing: each has its own retry controller link, decoder link
+and reset, and a reset of one leaves the other running.
 
-Placement in the channel
-------------------------
+The block comes as two designs with the same outline, pins and macro
+placement. ``sova`` is the frozen design. ``sova_eco`` adds the
+extrinsic scale of the specification's Late change section as an ECO on
+the frozen layout, and is the one to integrate once it is signed off.
+Neither design is signed off yet, and the open misses stand in
+``signoff/pending``. Figures below come from run views-sova (the views of
+``build/flow/6_final.odb``, runs/views.rst) and run signoff-2
+(runs/signoff_second.rst). A figure still to come from the final runs is
+marked *[final run]*.
 
-The channel PLL sits in the south-west corner of the block's outline.
-Placement and routing on M1 to M7 are blocked over the PLL area and a
-3 um halo around it, so you can drop the PLL there and route its own
-wiring on those layers. M8 and M9 carry the block's power mesh over the
-whole outline, the PLL area included.
+Hand-off views
+--------------
+
+``make views`` writes the views of both designs, ``make views-sova`` and
+``make views-sova_eco`` one each. The folders are ``build/views/sova``
+and ``build/views/sova_eco``. Each file has the same name in both.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - pins
+   * - file
+     - content
+   * - ``sova.gds``
+     - layout, top cell ``sova``
+   * - ``sova.lef``
+     - abstract of the macro ``sova``, class ``BLOCK``
+   * - ``sova_SS.lib``, ``sova_TT.lib``, ``sova_FF.lib``
+     - timing models, libraries ``DESIGN_CORNER`` (``sova_SS``,
+       ``sova_eco_SS``), cell ``sova``
+   * - ``sova.v``
+     - netlist without taps and fillers
+   * - ``sova_SS.spef``, ``sova_TT.spef``, ``sova_FF.spef``
+     - extracted parasitics
+   * - ``sova_func.sdc``, ``sova_shift.sdc``
+     - the block's constraints in each mode
+   * - ``read_*.txt``
+     - results of reading each view back
+
+The make targets read every view back in fresh sessions and fail on any
+error or warning on a view, so a folder whose ``read_*.txt`` files are
+all present has passed. The SRAMs' GDS cells are empty in the kit, so
+the SRAM layouts must be merged at the chip level.
+
+Outline and the PLL area
+------------------------
+
+The outline is 362.340 x 181.170 um. The channel PLL takes the
+south-west corner, 72.468 x 54.351 um. The block has no cells there and
+no wiring on M1 to M7 within 3 um of it, so the abstract leaves x 0 to
+75.492 um and y 0 to 57.510 um open on M1 to M7 and on the implant
+layers. You place the PLL there and route it on those layers. M8 and M9
+stay obstructed over the corner, because the block's power mesh crosses
+it. Everywhere else, every layer from M1 to M9 is obstructed.
+
+Pins
+----
+
+Every signal pin is a 0.024 um wide stub at the outline's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - position (um)
      - neighbour
-   * - west, above the PLL area
-     - ``smp_``
+   * - ``smp_valid``, ``smp_data[31:0]``
+     - west, above the PLL area
+     - M4
+     - y 88.332 to 91.404
      - front end (adjacent)
-   * - east
-     - ``so_``
+   * - ``so_valid``, ``so_first``, ``so_data[63:0]``, ``so_ready``
+     - east
+     - M4
+     - y 93.036 to 99.372
      - LDPC decoder
-   * - north
-     - ``cmd_``, ``sts_``, ``rst_n``
+   * - ``cmd_valid``, ``cmd_data[31:0]``, ``cmd_ready``
+     - north
+     - M5
+     - x 267.948 to 271.116
      - retry controller (across the die)
-   * - south, east of the PLL area
-     - ``clk``, then ``scan_``
-     - channel PLL, test controller
+   * - ``sts_valid``, ``sts_data[31:0]``, ``sts_ready``
+     - north
+     - M5
+     - x 271.212 to 274.380
+     - retry controller
+   * - ``rst_n``
+     - north
+     - M5
+     - x 359.820
+     - retry controller
+   * - ``clk``
+     - south, east of the PLL area
+     - M5
+     - x 77.484
+     - channel PLL
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5
+     - x 182.028 to 183.564
+     - test controller
 
-Timing budgets at the boundary
-------------------------------
+Clock
+-----
 
-Port delays are counted from the mean clock arrival at the block's
-registers, so the budgets below hold whatever insertion delay the
-block's clock tree has. The block is timed with every input driven by
-``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF.
+``clk`` runs at 850 MHz (1,176 ps) in functional operation and at up to
+100 MHz in scan shift. The block's tree reaches its registers with the
+insertion delays below, which the models give as ``min_clock_tree_path``
+and ``max_clock_tree_path`` on ``clk``. Your tree must reach the block's
+``clk`` pin that much earlier than your own registers on the same paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - source
+   * - ``sova``
+     - 310.1 to 414.4
+     - 234.0 to 310.8
+     - 186.7 to 251.4
+     - views-sova, ``sova_CORNER.lib``
+   * - ``sova_eco``
+     - *[final run]*
+     - *[final run]*
+     - *[final run]*
+     - views of the ECO database
+
+In signoff-2 the mean clock arrival at the registers was 354 ps at SS,
+with 63.4 ps of skew.
+
+Constraints by mode
+-------------------
+
+Port delays count from the mean clock arrival at the block's registers,
+so the budgets below hold whatever insertion delay the block's tree has.
+The written SDC names the register clock pin nearest that mean
+(``u_acs/metric_diff[135]$_SDFF_PP0_/CLK`` in views-sova) as the
+reference pin of every port delay. The block is timed with every input
+driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF, with
+35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation
+(10% on the SRAMs).
 
 .. list-table::
    :header-rows: 1
@@ -62,78 +173,165 @@ block's clock tree has. The block is timed with every input driven by
    * - ``cmd_ready``, ``sts_valid``, ``sts_data``
      - ``func``
      - output 590 ps
+   * - ``scan_en`` (held at 0), ``scan_in``, ``scan_out``
+     - ``func``
+     - input 470 ps, output 590 ps
    * - every port
      - ``shift``
-     - 4.0 ns in and out, 10 ns clock
+     - 4,000 ps in and out, 10,000 ps clock
 
-Test
-----
+In ``func``, ``scan_en`` is held at 0 by case analysis. In ``shift`` it
+is free. No other exception applies inside the block.
 
-Hold ``scan_en`` at 0 in functional operation. In scan shift, the eight
-chains run from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz. The
-chains are built from ``SDFHx1_ASAP7_75t_R`` flip-flops, whose only
-output is inverted, so a chain inverts each bit once for each flip-flop
-that it passes. The chain lengths and the inversion count of each chain
-are in the scan report of the layout build.
+Timing models
+-------------
 
-Two blocks on one die
----------------------
-
-The two blocks share nothing. Each has its own retry controller port, its
-own decoder link and its own reset. A reset of one block leaves the other
-running.
-
-Power
------
-
-The block takes VDD and VSS on its M9 straps under the SoC's power bumps,
-which stand 50 um apart for each rail. The static drop inside the block
-is held to 3% of the supply on each rail with each capture and
-soft-output SRAM at 3 mW and the kernel store at 2 mW.
-
-Hand-off views
---------------
-
-``make views`` writes the block's views from the routed, filled database
-into ``build/views/``.
+Each model was written in a session with only its own corner loaded, from
+the functional constraints without input drivers and with ``scan_en``
+free. You therefore add your own driver at every input, and the models
+also hold the arcs of scan shift, including ``scan_en`` to the scan
+flops. You must hold ``scan_en`` at 0 by case analysis in your functional
+mode, because its arcs at the functional period do not apply there.
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - content
-   * - ``sova.gds``
-     - layout
-   * - ``sova.lef``
-     - abstract with pins, ``VDD`` and ``VSS`` on the M9 straps
-   * - ``sova_SS.lib``, ``sova_TT.lib``, ``sova_FF.lib``
-     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C)
-   * - ``sova.v``
-     - netlist, without taps and fillers
-   * - ``sova_SS.spef``, ``sova_TT.spef``, ``sova_FF.spef``
-     - extracted parasitics
-   * - ``sova_func.sdc``, ``sova_shift.sdc``
-     - the block's constraints in each mode
+   * - corner
+     - process, voltage, temperature
+     - block timing
+   * - SS
+     - slow, 0.63 V, 100 C
+     - setup and hold
+   * - TT
+     - typical, 0.70 V, 25 C
+     - setup and hold
+   * - FF
+     - fast, 0.77 V, 0 C
+     - hold
 
-The abstract obstructs every layer over the whole outline, except the PLL
-area with its halo on M1 to M7 and on the implant layers, where you place
-and route the PLL. M8 and M9 stay obstructed there, because the block's
-grid crosses the corner.
+The models carry no on-chip variation derate, so your own derate applies
+to their arcs as to any cell. The SRAMs have a typical view only, which
+was used at every corner, so every figure that rests on an SRAM arc is
+an estimate. No port arc passes through an SRAM, since every port is
+registered.
 
-Each model was written in a session with only its own corner loaded, from
-the functional constraints without input drivers, so you add your own
-driver at every input. The models carry no on-chip variation derate, so
-your own derate applies to their arcs as to any cell. The clock insertion
-delay of the block is given on ``clk`` as ``min_clock_tree_path`` and
-``max_clock_tree_path``. Your clock tree must reach the block's ``clk``
-pin that much earlier than your own registers. The models also hold the
-arcs of scan shift, including the path from ``scan_en`` to ``scan_out``,
-so you must hold ``scan_en`` at 0 by case analysis in your functional mode.
+The time that each model leaves to the chip, read back in a top of one
+instance at zero outside delay with an ideal clock at ``clk`` (setup
+slack at SS, views-sova, ``read_model_SS.txt``): 1,031.3 ps on ``smp_``,
+994.2 ps on the soft outputs, 762.9 ps on ``so_ready``, 863.8 ps on
+``cmd_valid`` and ``cmd_data``, 823.9 ps on ``sts_ready`` and 850.8 ps on
+``rst_n``. The other corners are in runs/views.rst. For ``sova_eco`` they
+are *[final run]*.
 
-The kit has one extraction rule set, so the three SPEF files are equal,
-and the extracted vias carry no resistance. For flat timing, you read
-``sova.v`` for the instance, each SPEF with ``read_spef -path`` and the
-instance's name, and the block's SDC of the mode. The port delays in the
-SDC count from one register's clock pin, the one nearest the mean clock
-arrival, so that the budgets hold whatever insertion delay the tree has.
+For flat timing, read ``sova.v`` for each instance, each corner's SPEF
+with ``read_spef -path`` and the instance's name, and the block's SDC of
+the mode. The kit has one extraction rule set, so the three SPEF files
+are equal, and the extracted vias carry no resistance.
+
+Block slack
+~~~~~~~~~~~
+
+Read back from the netlist, SPEF and SDC, equal to the layout's. (e) marks
+an estimate whose worst path ends on an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - func setup SS
+     - func hold FF
+     - shift setup SS
+     - shift hold FF
+   * - ``sova`` (views-sova)
+     - -19.1 ps
+     - -7.0 ps (e)
+     - +1,740.4 ps
+     - -7.0 ps (e)
+   * - ``sova_eco``
+     - *[final run]*
+     - *[final run]*
+     - *[final run]*
+     - *[final run]*
+
+Power
+-----
+
+The block takes ``VDD`` and ``VSS`` on its M9 straps, which are 1.6 um
+wide, run the whole height (y 0.531 to 180.639 um) and stand 10.8 um apart
+on each net. ``VDD`` straps start at x 5.34 um and ``VSS`` straps at
+x 2.14 um, 34 and 35 of them. The abstract gives them as the supply
+pins.
+
+The block's static drop was analysed with the SoC's power bumps as the
+feed points. Each rail's bumps stand 50 um apart with 16 um pads, the
+``VDD`` pads centred at x = 25 + 50i and y = 25 + 50j um and the ``VSS``
+pads at x = 50 + 50i and y = 50 + 50j um in the block's coordinates. Each
+pad feeds the M9 straps of its net under it, which gives the 44 ``VDD``
+and 30 ``VSS`` source points in the block's sign-off configuration. If
+your bumps fall elsewhere over the block, the block's drop must be
+analysed again with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sova`` (signoff-2)
+     - ``sova_eco``
+   * - power at the sustained workload, TT
+     - 64.4 mW
+     - *[final run]*
+   * - static drop in the block, worst rail
+     - 1.75% (12.2 mV)
+     - *[final run]*
+
+The limit of 3% applies to the block alone, from the M9 feed points to
+the cells. The drop of the chip's own grid from the bumps to those points
+adds to it, so the chip's share must be held to what its own budget
+allows above the block's.
+
+Test
+----
+
+Hold ``scan_en`` at 0 in functional operation. In scan shift the eight
+chains run from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz, and
+each ``scan_out`` is ANDed with ``scan_en``, so it is 0 in functional
+operation. The chains are built from ``SDFHx1_ASAP7_75t_R`` flip-flops,
+whose only output is inverted, so a chain of odd length returns its input
+inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ``sova`` flops
+     - ``sova`` output
+     - ``sova_eco`` flops
+   * - 0 to 3
+     - 1,112 each
+     - as shifted in
+     - *[final run]*
+   * - 4 to 7
+     - 1,111 each
+     - inverted
+     - *[final run]*
+
+The lengths of ``sova`` come from the scan stitch report
+(``build/flow/4_scan_chains.txt``), 8,892 flops in all. The ECO adds two
+spare flip-flops to an existing chain, so the chain that takes them is
+two flops longer in ``sova_eco``.
+
+What was not checked
+--------------------
+
+- Neither design is signed off, and the views of ``sova_eco`` have not
+  been built, since its database does not exist yet.
+- The abstract has not been used by a chip-level placer or router, and it
+  carries no antenna values, so antenna rules on nets that cross the
+  block's edge are not checked by a router that reads only the abstract.
+- The models have not been used in a chip-level sign-off run, and flat
+  timing of a chip with the block's netlist and SPEF under an instance
+  path has not been run.
+- The SRAM arcs are typical only at every corner, and the extracted vias
+  have no resistance.
+- The PLL's own placement, routing and supply inside the opened corner
+  are the chip's and were not checked with the block.

@@ -54,7 +54,7 @@ set_propagated_clock [all_clocks]
 # The model keeps a temporary name until it has passed the check below, so that
 # make never takes a failed model as built.
 set model $views_dir/sova_$corner.lib
-write_timing_model -library_name sova_$corner -cell_name sova $model.new
+write_timing_model -library_name $::env(VIEW_DESIGN)_$corner -cell_name sova $model.new
 
 # Check that every signal pin of the model has an arc
 set channel [open $model.new]

@@ -1,190 +1,340 @@
-Hand-off views before routing
-=============================
+Hand-off views
+==============
 
-The views are written by three scripts from the final database:
-``flow/views_physical.tcl`` (abstract LEF and netlist),
-``flow/views_timing.tcl`` (SPEF and Liberty model, one session a corner)
-and ``flow/views_sdc.tcl`` (the constraints of each mode as read on the
-layout). No routed database existed when they were written, so they were
-run on the placed database of run place-8u (85,674 cells) with a clock
-tree built on a copy of it for the test alone (``clock_tree_synthesis``
-with the flow's buffers and clustering, no repair, not legalized). The
-parasitics were estimated from placement (``VIEWS_PARASITICS=estimate``).
-Extraction was run separately on a routed window of the same database.
+``make views-sova`` and ``make views-sova_eco`` (both together with
+``make views``) write each design's views into a folder of its own,
+``build/views/sova`` and ``build/views/sova_eco``. The database and GDS of
+each design are set by ``VIEWS_DATABASE_sova``, ``VIEWS_GDS_sova``,
+``VIEWS_DATABASE_sova_eco`` and ``VIEWS_GDS_sova_eco``. Three scripts
+write the views: ``flow/views_physical.tcl`` (abstract and netlist),
+``flow/views_timing.tcl`` (SPEF and timing model, one session a corner)
+and ``flow/views_sdc.tcl`` (the SDC of each mode as read on the layout,
+with the layout's slack kept beside it). ``flow/views_read.tcl`` and
+``flow/views_read_gds.py`` then read every view back in fresh sessions,
+and the target fails on an error or a warning on a view.
 
-Runs
-----
+Frozen design (views-sova)
+--------------------------
+
+Run views-sova is
+
+::
+
+    make -j2 views-sova -o build/flow/6_final.odb -o build/flow/6_final.gds THREADS=2
+
+on ``build/flow/6_final.odb`` and ``6_final.gds``, the fill of the
+detailed route that signoff-quick read (runs/signoff_second.rst). The
+``-o`` options kept make from rebuilding the flow from its stamps, since
+flow scripts of the same checkout were being edited at the time. Two
+sessions of two threads ran at a time. The views and their read-back
+took 5 min 22 s. The read-back script was then changed (kit warnings
+counted apart, SRAM paths marked) and the read-back alone rerun. Of those
+reruns, one failed because the script was edited while a session was
+reading it (``invalid command name "}"``), one on a property that OpenSTA
+lacks (``pin objects do not have a object_type property``), and the last
+passed in 1 min 55 s. Its results are given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - size
+     - result
+   * - ``sova.gds``
+     - 173,341,836 bytes
+     - copy of ``6_final.gds``
+   * - ``sova.lef``
+     - 33,027 bytes
+     - 362.34 x 181.17 um, 187 signal pins, ``VDD`` on 34 and ``VSS`` on
+       35 M9 straps, PLL keep-out x 0 to 75.492 um and y 0 to 57.510 um
+       opened on M1 to M7 and the implant layers
+   * - ``sova.v``
+     - 13,027,805 bytes
+     - 87,461 instances, without the 30 physical-only masters
+   * - ``sova_SS.spef``, ``sova_TT.spef``, ``sova_FF.spef``
+     - 153,267,923 bytes each
+     - 89,569 nets each, equal, since the kit has one rule set
+   * - ``sova_SS.lib``, ``sova_TT.lib``, ``sova_FF.lib``
+     - 173,928, 173,801 and 173,527 bytes
+     - 189 pins, every signal pin with an arc
+   * - ``sova_func.sdc``, ``sova_shift.sdc``
+     - 77,482 and 77,627 bytes
+     - port delays from ``u_acs/metric_diff[135]$_SDFF_PP0_/CLK``, the
+       register nearest the mean clock arrival
+
+Clock insertion written into the models (``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk``, the largest value of each table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - minimum (ps)
+     - maximum (ps)
+   * - SS
+     - 310.1
+     - 414.4
+   * - TT
+     - 234.0
+     - 310.8
+   * - FF
+     - 186.7
+     - 251.4
+
+Read-back
+---------
+
+Every session starts from nothing and reads the kit's LEF first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - reads
+     - checks
+   * - ``read_gds`` (KLayout)
+     - ``sova.gds``, ``sova.lef``
+     - one top cell with the abstract's name, inside its outline, no
+       empty cell but the SRAMs
+   * - ``read_model_SS``, ``_TT``, ``_FF``
+     - ``sova.lef``, the kit's Liberty of the corner and ``sova_CORNER.lib``
+     - the abstract is a block with ``VDD`` and ``VSS`` and every pin on
+       an edge; the model has the same signal pins; a top of one
+       instance links, its constraints and ``check_setup`` give nothing,
+       and a path is found through every interface
+   * - ``read_netlist_func``, ``_shift``
+     - ``sova.v`` with the kit at SS, TT and FF, the three SPEF files with
+       ``read_spef -corner``, ``sova_MODE.sdc``
+     - link, SPEF and SDC without a warning, ``check_setup`` clean, no
+       loaded driver without parasitics, and setup and hold at SS and FF
+       within 0.5 ps of the layout session's
+
+Every session passed. The read-back reported no warning on a view. The
+kit's own Liberty gave 32 warnings in each netlist session, where three
+corners are loaded: its FF cells have arcs that its SS cells lack
+(STA-1111), and the SRAM libraries have the same name at each corner
+(STA-1140). These are counted and listed apart and do not fail the
+target. The four drivers without parasitics are the unused read-data
+bits 252 to 255 of the kernel store (``u_kernel.u_sram.u_macro/rd_out``),
+which drive nothing.
+
+::
+
+    GDS top cell sova, 362.340 x 181.170 um, inside the abstract's 362.34 x 181.17 um
+    1937971 instances of 137 cells, SRAMs fakeram7_64x256 1, fakeram_256x128 14
+    netlist sova: 87461 instances, linked with no warning
+    parasitics SS, TT, FF: 4 unannotated drivers, none of them loaded
+
+Slack of the netlist, SPEF and SDC read back, against the layout session
+of ``flow/views_sdc.tcl``. Figures marked (e) are estimates, since their
+worst path starts or ends on an SRAM, whose Liberty has a typical view
+only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup (ps)
+     - hold (ps)
+     - layout session
+   * - func SS
+     - -19.1
+     - +18.5
+     - the same
+   * - func TT
+     - +180.8
+     - +5.2
+     - not timed there
+   * - func FF
+     - +261.6
+     - -7.0 (e)
+     - the same
+   * - shift SS
+     - +1,740.4
+     - +18.5
+     - the same
+   * - shift TT
+     - +1,816.2
+     - +5.2
+     - not timed there
+   * - shift FF
+     - +1,859.0
+     - -7.0 (e)
+     - the same
+
+These equal the figures of signoff-2 (setup -19.1 ps at SS, hold -7.0 ps
+at FF on capture SRAM 8's ``we_in``, TT setup +180.2 ps, shift setup
++1,740 ps) within 0.6 ps.
+
+Slack of the models (ps) in a top of one instance at zero outside delay, with
+an ideal clock at the block's ``clk`` and ``scan_en`` held low. The setup
+slack is the time that the block leaves to the chip on each interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - ``smp_``
+     - 1,031.3
+     - 188.0
+     - 1,081.6
+     - 120.0
+     - 1,111.1
+     - 83.0
+   * - ``so_valid``, ``so_first``, ``so_data``
+     - 994.2
+     - 218.1
+     - 1,062.2
+     - 142.5
+     - 1,100.5
+     - 106.6
+   * - ``so_ready``
+     - 762.9
+     - 177.5
+     - 881.5
+     - 120.6
+     - 952.1
+     - 89.4
+   * - ``cmd_valid``, ``cmd_data``
+     - 863.8
+     - 175.6
+     - 976.7
+     - 119.0
+     - 1,040.6
+     - 81.2
+   * - ``cmd_ready``
+     - 1,014.8
+     - 269.0
+     - 1,069.5
+     - 180.4
+     - 1,100.1
+     - 137.4
+   * - ``sts_valid``, ``sts_data``
+     - 997.5
+     - 253.0
+     - 1,057.5
+     - 169.6
+     - 1,090.4
+     - 130.0
+   * - ``sts_ready``
+     - 823.9
+     - 166.6
+     - 943.8
+     - 110.6
+     - 1,010.4
+     - 78.0
+   * - ``rst_n``
+     - 850.8
+     - 177.1
+     - 945.3
+     - 120.4
+     - 996.4
+     - 88.5
+   * - ``scan_in``
+     - 1,043.5
+     - 141.7
+     - 1,060.7
+     - 106.7
+     - 1,080.7
+     - 82.1
+   * - ``scan_out``
+     - 769.4
+     - 300.1
+     - 885.9
+     - 200.9
+     - 952.1
+     - 151.1
+
+Every port of the block is registered, so no arc of the models runs
+through an SRAM, but the models were written with the same typical-only
+SRAM view in the session, and the clock insertion that they carry was
+not split into register and SRAM clock pins.
+
+Bad inputs
+----------
+
+The read-back was run once on a folder ``build/views/bad`` that linked
+the good views of views-sova and replaced two of them, with
+``THREADS=2 VIEW_DESIGN=sova VIEWS_DIR=build/views/bad`` and
+``VIEW_READ=model VIEW_CORNER=SS`` or ``VIEW_READ=netlist VIEW_MODE=func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - ``sova.lef`` cut after 814 of its 1,629 lines
+     - exit 1: ``[ERROR ODB-0292] LEF data from build/views/bad/sova.lef is
+       discarded due to errors``, after ``LEFPARS-1`` at line 815
+   * - ``sova_func.sdc`` with ``set_input_delay 100 -clock [get_clocks
+       {clk}] [get_ports {smp_strobe}]`` appended
+     - exit 1: ``[WARNING STA-0366] port 'smp_strobe' not found.``, then
+       ``warnings while reading the views: 1``
+
+Neither session wrote its summary file, so make would not have taken
+either read-back as passed. The first attempt at both failed for another
+reason (``THREADS`` not set in the environment), which is why the
+commands above name it. Both were run again with the final read-back
+script, with the same results. A read-back whose slack differs from the
+layout's was not tried on a bad input.
+
+Earlier runs
+------------
+
+These runs decided the form of the scripts. views-est and views-driver
+ran on the placed database of place-8u with a test clock tree and
+estimated parasitics (``VIEWS_PARASITICS=estimate``).
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - what
-     - time
-   * - views-est
-     - the ``views`` make rules with ``-j2`` and 4 threads a session, on
-       the test tree with estimated parasitics
-     - 2 min 27 s (physical 4 s, each corner about 45 s, each mode about
-       50 s)
-   * - views-crop
-     - ``flow/views_timing.tcl`` with extraction, on a 25 x 25 um window
-       of the placed database (945 cells kept, 1,598 nets routed by
-       ``detailed_route``)
-     - 8 s a corner
+     - finding
+     - effect on the scripts
    * - views-driver
-     - SS model from the functional constraints with their input drivers
-     - 1 min
+     - ``write_timing_model`` counts the input drivers, the clock port's
+       included, into the model: 33 to 46 ps more at SS (minimum clock
+       insertion 521.7 against 477.5 ps)
+     - ``constraints/sova_views.sdc`` reads the functional constraints
+       without ``set_driving_cell`` and with ``scan_en`` free
    * - views-corners
-     - FF model from a session with SS and FF loaded
-     - 1 min
-   * - views-read
-     - ``sova.v``, ``sova_SS.spef`` and each written SDC read in a fresh
-       session; the models read by OpenSTA and Yosys; the abstract read
-       with the technology LEF
-     - 1 min
+     - with SS and FF in one session, the FF model took the slow
+       clock-to-output (700.0 to 1,031.0 ps at 5.76 fF, against 388.3 to
+       595.6 ps with FF alone)
+     - one session a corner
+   * - views-est
+     - the tie net that kept the name ``scan_out[0]`` was printed as the
+       port's bit, joining two drivers in the netlist
+       (``STA-1650 ... net scan_out[0] not found`` on reading the SPEF)
+     - ``flow/views_physical.tcl`` stops on a net with a port's name but
+       not the port; the scan stitch has since renamed it
+   * - views-crop
+     - OpenRCX gave the same resistance with and without the platform's
+       via resistance on the cut layers (556,369.3 ohm on a 25 x 25 um
+       window)
+     - the cut layers are left as they are
+   * - views-routed
+     - the views of the closing ECO's database, not read back
+     - replaced by views-sova
 
-Input drivers
--------------
+The models carry no on-chip variation derate: in views-est the timer gave
+``so_valid`` 783.3 ps with the 5% derates and 746.0 ps without, and the
+SS model's arc was 746.3 ps.
 
-``write_timing_model`` counts the input drivers into the model, the
-clock port's included, so the clock insertion and the arcs that depend on
-it grow by about the driver's delay. The chip level then adds its own
-driver on top. The
-views therefore use ``constraints/sova_views.sdc``, which reads the
-functional constraints with ``set_driving_cell`` stubbed out and leaves
-``scan_en`` free, so that the models also hold the shift arcs. SS figures
-from views-est (without drivers) and views-driver (with them):
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure (SS, ps)
-     - with drivers
-     - without
-   * - minimum clock insertion (``min_clock_tree_path``)
-     - 521.7
-     - 477.5
-   * - maximum clock insertion (``max_clock_tree_path``)
-     - 714.9
-     - 675.6
-   * - largest setup requirement at an input
-     - 343.7
-     - 310.9
-   * - largest clock-to-output at 5.76 fF
-     - 1,093.5
-     - 1,047.0
-
-The difference is 33 to 46 ps at SS with estimated parasitics.
-
-One corner a session
---------------------
-
-With SS and FF loaded in one session, the FF model of views-corners took
-the slow corner's clock-to-output. At 5.76 fF its arcs ran from 700.0 to
-1,031.0 ps, against 388.3 to 595.6 ps in the FF model of views-est, which
-had only the FF Liberty loaded. The clock insertion (257.0 and 391.7 ps)
-was the same in both. A chip timed with the first model would see about
-310 ps more hold slack at the block's outputs than there is. Each corner
-is therefore a make target of its own.
-
-Abstract
---------
-
-``write_abstract_lef -bloat_occupied_layers`` obstructs every used layer
-over the whole outline, the PLL keep-out included, where the chip places
-the PLL and routes it on M1 to M7. The script finds the keep-out from the
-database's routing obstructions, stops if a cell of the block stands in
-it, and cuts it out of the obstructions on M1 to M7 and on the threshold
-implant layers. M8 and M9 stay obstructed, since the block's grid crosses
-the corner there. In views-est the abstract has 189 pins (VDD and VSS on
-M9) and an L-shaped obstruction on each of M1 to M7:
-
-::
-
-    PLL keep-out x 0.000-75.492 y 0.000-57.510 um on M1 M2 M3 M4 M5 M6 M7
-    opened the PLL keep-out on LVTN LVTP RVTN RVTP M1 M2 M3 M4 M5 M6 M7
-
-Netlist
--------
-
-The first read-back of ``sova.v`` warned that the SPEF named a net the
-netlist did not have:
-
-::
-
-    [WARNING STA-1650] sova_SS.spef line 506106, net scan_out[0] not found.
-
-After synthesis, the tie-low net that also drives unused SRAM data inputs
-carries the name ``scan_out[0]``. The scan stitch moves the port
-``scan_out[0]`` to the new net ``scan_out_0_gated`` and leaves the tie net
-with the old name. In the database the two are separate nets, but
-``write_verilog`` prints the tie net as the port's bit, so the netlist
-drives ``scan_out[0]`` from both the tie cell and the scan-out gate, and
-the SRAM inputs see the port. ``flow/views_physical.tcl`` now stops on any
-net that has a port's name without the port:
-
-::
-
-    Error: views_physical.tcl, 103 net scan_out[0] is not on port scan_out[0], so the netlist would join them
-
-The placed databases of place-8u and of the current build both stop
-there, so ``make views`` fails until the scan stitch renames that net.
-views-est and views-read used a copy of the test database with the net
-renamed to ``scan_out_0_tie``. Read back that way, the netlist, the SPEF
-and each written SDC gave exactly the database session's slack (function
-at SS: setup -78.1 ps, hold -49.4 ps; shift at SS: setup 1,856.1 ps,
-hold -49.4 ps, on the unrepaired test tree), and the only unannotated
-drivers were the four unused read-data bits of the kernel store.
-
-Parasitics and derates
+Not run or not checked
 ----------------------
 
-The kit has one extraction rule set, so the SS, TT and FF SPEF files are
-the same. The rules hold no via resistance, and OpenRCX adds none from
-the cut layers either. In views-crop, the window's total resistance was
-556,369.3 ohm both with the cut layers set to the platform's via
-resistance and without it, so the script does not set them.
-
-The models carry no on-chip variation derate. In views-est the timer gave
-``so_valid`` a clock-to-output of 783.3 ps with the 5% derates and
-746.0 ps without, and the SS model's arc at 5.76 fF is 746.3 ps.
-
-Not tested
-----------
-
-- Extraction of the whole routed block, its run time and its SPEF size:
-  only the window of views-crop was extracted.
-- The views of a tree built and repaired by the flow's own clock tree
-  stage, and of the filled final database.
-- The GDS copy, which ran on a stand-in file.
-- The abstract in a chip-level router, and the models in a chip-level
-  sign-off run.
-
-Views of the routed design (views-routed)
------------------------------------------
-
-``make views THREADS=2`` on the final database of eco-2 (87,870 cells,
-routed and filled), with extracted parasitics, beside the sign-off run
-signoff-3; 6 minutes in all. Each corner was written in a session of its
-own. Read from the logs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - result
-   * - ``sova.gds``, ``sova.lef``, ``sova.v``
-     - copied GDS; abstract with the PLL keep-out blocked on M1 to M7;
-       netlist without the 30 physical-only masters
-   * - ``sova_SS/TT/FF.spef``
-     - 89,996 nets each
-   * - ``sova_SS/TT/FF.lib``
-     - 189 pins, every signal pin with an arc; clock tree path 318.6 to
-       415.2 ps at SS, 234.8 to 311.3 ps at TT, 187.7 to 251.9 ps at FF
-   * - ``sova_func.sdc``
-     - as read on the layout: setup -12.8 ps at SS, hold +4.0 ps at FF
-   * - ``sova_shift.sdc``
-     - setup +1,712.4 ps at SS, hold +4.0 ps at FF
-
-The views were not read back in fresh sessions for this run (the
-views-read step above was done on the placed database only).
+- The views of ``sova_eco``: its database ``build/eco/flow/7_final.odb``
+  does not exist yet, so ``make views-sova_eco`` stops with ``No rule to
+  make target 'build/eco/flow/7_final.gds'``.
+- The abstract in a chip-level placer and router, and the models in a
+  chip-level sign-off run. The abstract carries no antenna values.
+- Flat timing of a chip with the block's netlist and SPEF under an
+  instance path (``read_spef -path``); only the block alone was read.
+- The via resistance, which the extraction rules do not hold.
