@@ -13,6 +13,10 @@ NUM_STATES ?= 8
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Floorplan
+# The outline was fixed at RTL freeze (52% utilization, 2:1); the utilization and
+# aspect ratio stay as the targets that check_floorplan.py holds the outline to.
+DIE_WIDTH = 362.340
+DIE_HEIGHT = 181.170
 CORE_UTILIZATION = 0.52
 ASPECT_RATIO = 2
 PLL_WIDTH = 0.2
@@ -34,8 +38,8 @@ PLACE_DENSITY = 0.7
 GPL_TIMING_DRIVEN ?= 1
 GPL_ROUTABILITY_DRIVEN ?= 0
 CELL_PAD = 0
-SETUP_MARGIN = 0
-SLVT_IN_REPAIR = 0
+SETUP_MARGIN = 15
+SLVT_IN_REPAIR = 1
 MIN_ROUTING_LAYER = M2
 MIN_CLOCK_LAYER = M4
 MAX_ROUTING_LAYER = M7
@@ -46,16 +50,15 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_SRAM_BUFFER = BUFx8_ASAP7_75t_L
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 40
-HOLD_MARGIN = 5
+HOLD_MARGIN = 10
+SRAM_HOLD_MARGIN = 15
+SLEW_MARGIN = 15
 
 # Routing and finishing
 GRT_ADJUSTMENT = 0.15
 GRT_ADJUSTMENT_M2 = 0.15
 DRT_END_ITERATION = 12
-# The closing ECO stage stays out of the default flow: its new route failed
-# sign-off's DRC, LVS and routing checks (run signoff-3), where the detailed
-# route without it is clean (run signoff-2)
-CLOSING_ECO ?= 0
+CLOSING_ECO ?= 1
 FINAL_INPUT := $(if $(filter 1,$(CLOSING_ECO)),6_3_eco,6_2_droute)
 ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 10
@@ -68,11 +71,11 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
-export FLOW_DIR THREADS NUM_STATES RTL_FILES CORE_UTILIZATION ASPECT_RATIO PLL_WIDTH PLL_HEIGHT \
+export FLOW_DIR THREADS NUM_STATES RTL_FILES DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION ASPECT_RATIO PLL_WIDTH PLL_HEIGHT \
 	PLL_HALO CORE_MARGIN MIN_CHANNEL MACRO_HALO TAP_DISTANCE PIN_MARGIN REGION_MARGIN \
 	TRELLIS_UTILIZATION SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD SETUP_MARGIN \
 	SLVT_IN_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_BUFFER \
-	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN GRT_ADJUSTMENT GRT_ADJUSTMENT_M2 \
+	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN GRT_ADJUSTMENT GRT_ADJUSTMENT_M2 \
 	DRT_END_ITERATION ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN FINAL_INPUT FILL_CELLS TAP_CELL
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
@@ -98,14 +101,14 @@ $(HASH_DIR)/$(1).settings: FORCE
 	@echo '$(2)' > $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call settings_stamp,synth,$(NUM_STATES) $(RTL_FILES)))
-$(eval $(call settings_stamp,floorplan,$(CORE_UTILIZATION) $(ASPECT_RATIO) $(PLL_WIDTH) $(PLL_HEIGHT) \
+$(eval $(call settings_stamp,floorplan,$(DIE_WIDTH) $(DIE_HEIGHT) $(PLL_WIDTH) $(PLL_HEIGHT) \
 	$(PLL_HALO) $(CORE_MARGIN) $(MIN_CHANNEL) $(MACRO_HALO) $(TAP_DISTANCE) $(PIN_MARGIN) \
 	$(REGION_MARGIN) $(TRELLIS_UTILIZATION)))
 $(eval $(call settings_stamp,place,$(SCAN_CHAINS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(CELL_PAD) $(SETUP_MARGIN) \
 	$(SLVT_IN_REPAIR) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER)))
 
 $(eval $(call settings_stamp,cts,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_SRAM_BUFFER) $(CTS_CLUSTER_SIZE) \
-	$(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN)))
+	$(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(SLEW_MARGIN)))
 
 $(eval $(call settings_stamp,route,$(GRT_ADJUSTMENT) $(GRT_ADJUSTMENT_M2)))
 $(eval $(call settings_stamp,droute,$(DRT_END_ITERATION)))
@@ -187,15 +190,24 @@ $(FLOW_DIR)/6_2_droute.odb: $(FLOW_DIR)/6_1_groute.odb $(call stamp,flow/detail_
 	@$(call run,THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl,$(FLOW_DIR)/6_2_droute.log)
 	@grep -E "DRT-0199|Number of violations" $(FLOW_DIR)/6_2_droute.log | tail -n 2
 
-# Closing ECO on the routed database: repair on extracted parasitics, then a new
-# route
+# Closing ECO on the routed database
+# Extraction, repair with every unchanged cell locked, then the incremental route
+# of the changed nets, each in a session of its own. The repair reads the mode's
+# hold uncertainty at the SRAMs, since the extraction is close to sign-off's.
 eco: $(FLOW_DIR)/6_3_eco.odb
-$(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_2_droute.odb $(call stamp,flow/eco_close.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) \
+$(FLOW_DIR)/6_3_eco.before.spef: $(FLOW_DIR)/6_2_droute.odb $(call stamp,flow/extract.tcl)
+	@echo "extraction of the routed design"
+	@$(call run,EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,$(FLOW_DIR)/6_3_0_extract.log)
+$(FLOW_DIR)/6_3_1_eco.odb: $(FLOW_DIR)/6_2_droute.odb $(FLOW_DIR)/6_3_eco.before.spef \
+		$(call stamp,flow/eco_close.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) \
 		$(HASH_DIR)/cts.settings $(HASH_DIR)/route.settings $(HASH_DIR)/eco.settings
-	@echo "closing ECO"
-	@$(call run,THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_close.tcl,$(FLOW_DIR)/6_3_eco.log)
-	@grep -E "^(before|[0-9]+ (register|nets))|DRT-0199" $(FLOW_DIR)/6_3_eco.log | tail -n 4
-	@cat $(FLOW_DIR)/6_3_eco.summary.txt
+	@echo "closing ECO repair"
+	@$(call run,SRAM_HOLD_MARGIN=0 $(OPENROAD) flow/eco_close.tcl,$(FLOW_DIR)/6_3_1_eco.log)
+	@grep -E "^(before|[0-9]+ (register|nets))" $(FLOW_DIR)/6_3_1_eco.log
+$(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_3_1_eco.odb $(call stamp,flow/eco_route.py) $(HASH_DIR)/droute.settings
+	@echo "closing ECO route"
+	@$(call run,$(OPENROAD_PYTHON) flow/eco_route.py $< $@ $(FLOW_DIR)/6_3_eco,$(FLOW_DIR)/6_3_eco.log)
+	@grep -E "^(held|routed)|DRT-0199" $(FLOW_DIR)/6_3_eco.log | tail -n 3
 
 # Fill, final database, netlist and DEF
 final: $(FLOW_DIR)/6_final.odb
@@ -256,43 +268,12 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
+# Late change as an ECO
+-include eco/eco.mk
+-include eco/tb.mk
+
 # Hand-off views
-VIEWS_DIR := build/views
-VIEWS_DATABASE ?= $(FLOW_DIR)/6_final.odb
-VIEWS_PARASITICS ?= extract
-VIEW_CORNERS := SS TT FF
-VIEW_MODES := func shift
-export VIEWS_DIR VIEWS_DATABASE VIEWS_PARASITICS
-
-.PHONY: views
-views: $(VIEWS_DIR)/sova.gds $(VIEWS_DIR)/sova.lef $(VIEWS_DIR)/sova.v \
-		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sova_$(corner).lib $(VIEWS_DIR)/sova_$(corner).spef) \
-		$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sova_$(mode).sdc)
-	@ls -l $^
-
-$(VIEWS_DIR)/sova.gds: $(FLOW_DIR)/6_final.gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/sova.lef $(VIEWS_DIR)/sova.v &: $(VIEWS_DATABASE) $(call stamp,flow/views_physical.tcl)
-	@mkdir -p $(VIEWS_DIR)
-	@echo "abstract and netlist"
-	@$(call run,$(OPENROAD) flow/views_physical.tcl,$(VIEWS_DIR)/physical.log)
-	@grep -E "^(PLL|opened|wrote)" $(VIEWS_DIR)/physical.log
-
-# One session a corner
-$(VIEWS_DIR)/sova_%.lib $(VIEWS_DIR)/sova_%.spef: $(VIEWS_DATABASE) \
-		$(call stamp,flow/views_timing.tcl constraints/sova_views.sdc $(PLATFORM_SCRIPTS))
-	@mkdir -p $(VIEWS_DIR)
-	@echo "parasitics and timing model at $*"
-	@$(call run,VIEW_CORNER=$* $(OPENROAD) flow/views_timing.tcl,$(VIEWS_DIR)/timing_$*.log)
-	@grep -E "^(wrote|$*)" $(VIEWS_DIR)/timing_$*.log
-
-$(VIEWS_DIR)/sova_%.sdc: $(VIEWS_DATABASE) $(VIEWS_DIR)/sova_SS.spef $(VIEWS_DIR)/sova_FF.spef \
-		$(call stamp,flow/views_sdc.tcl flow/stage.tcl constraints/sova_shift.sdc $(PLATFORM_SCRIPTS))
-	@echo "constraints of mode $*"
-	@$(call run,VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
-	@grep -E "^($*|wrote)" $(VIEWS_DIR)/sdc_$*.log
+include flow/views.mk
 
 clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
@@ -314,13 +295,15 @@ signoff-early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/sova.toml --early $(FLOW_DIR)/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # CI places in a folder of its own, with wirelength-driven global placement, which
-# takes about ten minutes less than the timing-driven one of the sign-off flow. The
-# RTL checks run beside it.
+# takes about a minute against some twenty for the timing-driven one of the sign-off
+# flow. Every step on that folder must get the same settings, because the place
+# stage's stamp holds GPL_TIMING_DRIVEN and a step without it places the design again.
 CI_FLOW_DIR := build/ci
-.PHONY: ci-place
-ci-place:
-	$(MAKE) --no-print-directory ci-flow FLOW_DIR=$(CI_FLOW_DIR) GPL_TIMING_DRIVEN=0 THREADS=$(THREADS)
+CI_SETTINGS = FLOW_DIR=$(CI_FLOW_DIR) GPL_TIMING_DRIVEN=0 THREADS=$(THREADS)
+.PHONY: ci-layout
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow signoff-early $(CI_SETTINGS)
 
-ci: test-model four-state
-	$(MAKE) --no-print-directory -j2 -O signoff-rtl ci-place
-	$(MAKE) --no-print-directory signoff-early FLOW_DIR=$(CI_FLOW_DIR)
+# Start the layout first, as the longest job, and run the other checks beside it
+ci:
+	$(MAKE) --no-print-directory -j4 -O ci-layout signoff-rtl test-model four-state

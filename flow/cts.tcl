@@ -161,6 +161,50 @@ foreach iterm $sram_pins {
         $driven [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Give registers on a branch net a buffer of their own
+# The builder leaves a few registers on nets that also drive tree buffers. Such a
+# register is clocked a level early at the end of a long branch wire, and one had
+# 90.9 ps of clock slew at TT on a net that also feeds two SRAM clock buffers (run
+# signoff-2). The registers of each such net move to one leaf-sized buffer placed
+# at their centre.
+set leaf_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            incr buffers
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [$master getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {$buffers == 0 || [llength $registers] == 0} continue
+    set name "clkbuf_branch_$count"
+    incr count
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set leaf [odb::dbNet_create $block "${name}_clk"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $leaf
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $buffer setPlacementStatus PLACED
+    puts "[llength $registers] registers on [$net getName] clocked through $name"
+}
+puts "$count branch nets had registers"
+
 # Legalize and save the tree
 add_new_cells_to_regions
 detailed_placement

@@ -1,15 +1,22 @@
 # Mamore-SOVA closing ECO on the routed database
 # The last setup, hold, slew and clock slew misses of the routed design are
-# repaired on extracted parasitics, and only new and resized cells move. Then the
-# design is routed again from new guides. Rerouting only the changed nets, with
-# global_route -start_incremental in a session that had not routed, gave guides
-# for every net: the router reassigned all tracks over the kept wires, broke the
-# connectivity of many nets and crashed (run eco-1).
+# repaired on extracted parasitics, with every unchanged cell locked. The wires of
+# the nets whose pins changed or moved are removed, and flow/eco_route.py routes
+# those nets alone in a session of its own.
 source flow/platform.tcl
 source flow/stage.tcl
 set_thread_count $::env(THREADS)
 
-read_db $::env(FLOW_DIR)/6_2_droute.odb
+# The closing ECO edits the routed design; the late change reuses this session on
+# its patched database with ECO_INPUT, ECO_SPEF and ECO_OUTPUT.
+proc eco_setting {name default} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $default
+}
+set eco_input [eco_setting ECO_INPUT $::env(FLOW_DIR)/6_2_droute.odb]
+set eco_spef [eco_setting ECO_SPEF $::env(FLOW_DIR)/6_3_eco.before.spef]
+set eco_output [eco_setting ECO_OUTPUT $::env(FLOW_DIR)/6_3_1_eco.odb]
+read_db $eco_input
 read_corner_libs
 set ::clock_tree_built 1
 read_flow_sdc
@@ -17,20 +24,12 @@ set_propagated_clock [all_clocks]
 set_flow_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set reports $::env(FLOW_DIR)/6_3_eco
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Extracted parasitics of the routed wires, one set of rules for both corners
-proc extract {path} {
-    global platform_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $path
-    read_spef $path
-}
-extract $reports.before.spef
+read_spef $eco_spef
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 puts [format "before: setup %.1f ps at SS, hold %.1f ps at FF" \
@@ -122,39 +121,19 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Count the nets whose pins changed or moved, then route the whole design again
+# Remove the wires of the nets whose pins changed or moved
 set after [net_signatures]
 set touched 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial]} continue
     if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-    incr touched
-}
-puts "$touched nets changed"
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    incr touched
 }
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
-set_global_routing_layer_adjustment M2 $::env(GRT_ADJUSTMENT_M2)
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports.congestion.rpt
-detailed_route -output_drc $reports.drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-if {![design_is_routed]} {
-    error "unrouted nets remain"
-}
-
-# Figures on the new extraction
-extract $reports.after.spef
-report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} \
-    -format full_clock_expanded > $reports.paths.rpt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins fanout} \
-    -format full_clock_expanded > $reports.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.drv.rpt
-write_summary $reports.summary.txt
-puts [exec cat $reports.summary.txt]
-write_db $::env(FLOW_DIR)/6_3_eco.odb
+puts "$touched nets changed"
+write_db $eco_output
+puts "wrote $eco_output"

@@ -30,46 +30,26 @@ foreach inst [$block getInsts] {
 }
 puts [format "synthesized cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the outline
-# Utilization counts cells and macros over the core less the PLL keep-out and its
-# halo. The keep-out sits in the die's south-west corner, so the halo widens it
-# only to the north and east, and the core margin trims it.
-set aspect $::env(ASPECT_RATIO)
+# Take the outline frozen at RTL freeze
+# The die was sized once from the synthesized area at 52% utilization over the core
+# less the PLL keep-out (the derivation is in the specification), and is now fixed,
+# so that a closure change to the netlist cannot move it. The PLL area follows from
+# the die as fractions of its width and height.
 set pll_width $::env(PLL_WIDTH)
 set pll_height $::env(PLL_HEIGHT)
 set pll_halo $::env(PLL_HALO)
-set margin $::env(CORE_MARGIN)
-proc free_area {height} {
-    global aspect pll_width pll_height pll_halo margin
-    set width [expr {$aspect * $height}]
-    set core [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
-    set keepout [expr {($pll_width * $width + $pll_halo - $margin) * ($pll_height * $height + $pll_halo - $margin)}]
-    return [expr {$core - $keepout}]
-}
-
-# Find the height by bisection
-set needed [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set low 10.0
-set high 2000.0
-while {$high - $low > 0.001} {
-    set height [expr {($low + $high) / 2}]
-    if {[free_area $height] < $needed} {
-        set low $height
-    } else {
-        set high $height
-    }
-}
-
-# Snap the core to whole rows and sites
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite asap7sc7p5t]
     if {$site ne "NULL"} break
 }
 set row_height [$site getHeight]
 set site_width [$site getWidth]
-set core_margin [expr {round($margin * $dbu / $row_height) * $row_height}]
-set die_height [expr {round(($height * $dbu - 2 * $core_margin) / $row_height) * $row_height + 2 * $core_margin}]
-set die_width [expr {round(($aspect * $die_height - 2 * $core_margin) / $site_width) * $site_width + 2 * $core_margin}]
+set core_margin [expr {round($::env(CORE_MARGIN) * $dbu / $row_height) * $row_height}]
+set die_height [expr {round($::env(DIE_HEIGHT) * $dbu)}]
+set die_width [expr {round($::env(DIE_WIDTH) * $dbu)}]
+if {($die_height - 2 * $core_margin) % $row_height != 0 || ($die_width - 2 * $core_margin) % $site_width != 0} {
+    error "the frozen outline is not a whole number of rows and sites inside the core margin"
+}
 proc microns {values} {
     global dbu
     return [lmap value $values {expr {double($value) / $dbu}}]

@@ -29,7 +29,7 @@ puts [format "after routing: setup %.1f ps, hold %.1f ps" [worst_slack -max] [wo
 # Repair on the routed estimate
 # The changed design is routed again from scratch, which takes less time here than
 # incremental routing of the nets that repair and legalization moved.
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -allow_setup_violations
 add_new_cells_to_regions

@@ -65,3 +65,19 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 39200
+
+# Outline fixed at RTL freeze: 362.340 x 181.170 um, 2:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 65640.0
+max = 65650.0
+
+[[goal]]
+figure = "die_width_um"
+min = 362.335
+max = 362.345
+
+[[goal]]
+figure = "die_height_um"
+min = 181.165
+max = 181.175

@@ -1,0 +1,87 @@
+# Mamore-SOVA incremental route of an ECO
+import os
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+source, target, reports = sys.argv[1:4]
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+start = time.time()
+
+# Hold every routed net as a special net
+# The database keeps the global router's guides of every net, and the detailed
+# router reroutes each net that has guides: over the kept wires it broke their
+# connectivity and crashed (run eco-1). Without guides, the kept wires were not
+# taken as routed and the first iteration reported 972,937 violations (run eco-3).
+# As special nets, whose shapes are special wires, they are fixed obstacles to
+# both routers, and only the nets whose wires the ECO destroyed are routed. The
+# router deletes the wires of special nets when it writes its result (run eco-5),
+# so each held wire is detached from its net and attached again afterwards.
+held = []
+shapes = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getWire() is None:
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() if box.getTechVia() is not None else box.getVia()
+                odb.dbSBox_create(swire, via, shape.point.getX(), shape.point.getY(), "NONE")
+            else:
+                odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+            shapes += 1
+    wire = net.getWire()
+    wire.detach()
+    net.setSpecial()
+    net.clearGuides()
+    held.append((net, swire, wire))
+# Remove the access points stored by the earlier route
+# The router writes the access points of every pin back after routing, and stops
+# with DRT-0300 where a stored one stands on a pin that it did not analyse,
+# which the pins of the held nets are. It then writes no wire (run eco-5).
+for point in list(block.getAccessPoints()):
+    odb.dbAccessPoint_destroy(point)
+for inst in block.getInsts():
+    for iterm in inst.getITerms():
+        iterm.clearPrefAccessPoints()
+open_nets = [net for net in block.getNets() if not net.isSpecial()]
+print(f"held {len(held)} routed nets with {shapes} shapes; {len(open_nets)} nets to route", flush=True)
+with open(f"{reports}.nets", "w") as listing:
+    for net in open_nets:
+        listing.write(net.getName() + "\n")
+
+# Route the open nets
+for command in [
+        f"set_routing_layers -signal {os.environ['MIN_ROUTING_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}"
+        f" -clock {os.environ['MIN_CLOCK_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}",
+        f"set_global_routing_layer_adjustment {os.environ['MIN_ROUTING_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}"
+        f" {os.environ['GRT_ADJUSTMENT']}",
+        f"set_global_routing_layer_adjustment M2 {os.environ['GRT_ADJUSTMENT_M2']}",
+        f"global_route -congestion_iterations 100 -congestion_report_file {reports}.congestion.rpt",
+        f"detailed_route -output_drc {reports}.drc.rpt -droute_end_iter {os.environ['DRT_END_ITERATION']} -verbose 1"]:
+    design.evalTclString(command)
+print(f"routed in {time.time() - start:.0f} s", flush=True)
+
+# Release the held nets
+for net, swire, wire in held:
+    odb.dbSWire_destroy(swire)
+    net.clearSpecial()
+    if net.getWire() is not None:
+        sys.exit(f"the router wired the held net {net.getName()}")
+    wire.attach(net)
+unrouted = [net.getName() for net in open_nets if net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1]
+if unrouted:
+    sys.exit(f"{len(unrouted)} nets left without wires, first {unrouted[0]}")
+design.evalTclString(f"write_db {target}")
+print(f"wrote {target}", flush=True)
