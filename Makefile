@@ -236,6 +236,10 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 # Synthesis through global placement, with its checks
 ci-flow: place check-floorplan
 
+# Late change as an ECO
+-include eco/eco.mk
+-include eco/tb.mk
+
 # Own checks on the routed database and the sign-off power table
 .PHONY: check-routed check-sram-power selftest-checks scan-shift own-checks signoff
 check-routed: $(FLOW_DIR)/6_final.odb
@@ -255,22 +259,41 @@ scan-shift: $(FLOW_DIR)/6_final.odb
 
 own-checks: check-routed check-sram-power scan-shift four-state
 
+# The same own checks on the late change, and its macro placement against the
+# frozen design's
+ECO_FINAL := $(ECO_DIR)/flow/6_final.odb
+.PHONY: check-routed-eco check-sram-power-eco scan-shift-eco four-state-eco own-checks-eco
+check-routed-eco: $(ECO_FINAL) $(FLOW_DIR)/6_final.odb
+	@$(OPENROAD_PYTHON) scripts/check_floorplan.py --routed $(FLOW_DIR)/2_floorplan.odb $(ECO_FINAL)
+	@CHECK_DATABASE=$(ECO_FINAL) $(OPENROAD) scripts/check_clock.tcl
+	@$(OPENROAD_PYTHON) scripts/check_macros.py $(FLOW_DIR)/6_final.odb $(ECO_FINAL)
+check-sram-power-eco:
+	@$(PYTHON) scripts/check_sram_power.py build/signoff/sova_eco/power/instances.tsv --config signoff/sova_eco.toml
+scan-shift-eco: $(ECO_FINAL)
+	SCAN_CHAIN_REPORT=$(ECO_DIR)/flow/patch/7_1_scan_chains.txt SCAN_SHIFT_OUT=build/scan_shift/eco \
+		bash tests/scan_shift/run.sh $<
+four-state-eco: eco-rtl
+	DESIGN_JSON=eco/design.json FOUR_STATE_OUT=build/tb/four_state_eco bash tests/four_state/run.sh
+own-checks-eco: check-routed-eco check-sram-power-eco scan-shift-eco four-state-eco
+
 # Sign-off
-# The whole run of the command, then the project's own scripts. A failure of either
-# fails the target, after both have run. SIGNOFF_FLAGS=--record writes the run's
+# Both levels, the frozen design and the late change, side by side with
+# SIGNOFF_CORES each, then the project's own scripts on both. A failure of any
+# fails the target, after all have run. SIGNOFF_FLAGS=--record writes each run's
 # figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW_DIR)/6_final.gds
+signoff: $(FLOW_DIR)/6_final.gds eco-gds
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/sova.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova.log 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff/sova.log; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/sova.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova.log 2>&1 & frozen=$$!; \
+	signoff run signoff/sova_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova_eco.log 2>&1 & eco=$$!; \
+	wait $$frozen || status=1; \
+	wait $$eco || status=1; \
+	for level in sova sova_eco; do \
+		echo "$$level:"; grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks own-checks-eco || status=1; \
 	exit $$status
-
-# Late change as an ECO
--include eco/eco.mk
--include eco/tb.mk
 
 # Hand-off views
 include flow/views.mk

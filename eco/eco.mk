@@ -31,3 +31,53 @@ $(ECO_RTL_DIR)/.patched: $(patsubst %,$(ECO_HASH_DIR)/%.md5,$(ECO_RTL_PATCH) $(E
 # Synthesis of the patched copy, in a flow folder of its own
 eco-synth: eco-rtl
 	@$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_DIR)/flow RTL_FILES="$(ECO_RTL_FILES)"
+
+# Late change on the frozen routed database
+# The patch copies the changed cones of the new netlist into the frozen design's
+# routed database before fill, with every frozen cell locked, and removes the wires
+# of the nets that it changes. The patched database is extracted, repaired with
+# every unchanged cell locked (flow/eco_close.tcl), and its open nets are routed
+# with every routed net held (flow/eco_route.py). Fill, the final database and the
+# GDS then come from the frozen flow's stages on the ECO's folder. The patch writes
+# its new scan chain report, changed nets and summary to $(ECO_FLOW_DIR)/patch, and
+# its database reaches the stage's name only when the patch passes.
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+# The frozen design's folder is named as such, since the ECO's own stages run make
+# again with FLOW_DIR on the ECO's folder.
+ECO_FROZEN_DIR := build/flow
+ECO_START := $(ECO_FROZEN_DIR)/$(if $(filter 1,$(CLOSING_ECO)),6_3_eco,6_2_droute).odb
+eco_stamp = $(patsubst %,$(ECO_HASH_DIR)/%.md5,$(1))
+
+.PHONY: eco-patch eco-route eco-gds
+eco-patch: eco-synth
+	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_1_patch.odb
+eco-route: eco-synth
+	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_3_route.odb
+eco-gds: eco-synth
+	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_3_route.odb
+	@$(MAKE) --no-print-directory gds FLOW_DIR=$(ECO_FLOW_DIR) FINAL_INPUT=7_3_route
+
+$(ECO_FLOW_DIR)/7_1_patch.odb: $(ECO_START) $(ECO_FROZEN_DIR)/1_synth.v $(ECO_FLOW_DIR)/1_synth.v \
+		$(ECO_FROZEN_DIR)/4_scan_chains.txt $(call eco_stamp,eco/eco_patch.py)
+	@echo "late change: netlist patch on $(ECO_START)"
+	@rm -rf $(ECO_FLOW_DIR)/patch
+	@$(call run,$(OPENROAD_PYTHON) eco/eco_patch.py --database $(ECO_START) --frozen $(ECO_FROZEN_DIR)/1_synth.v \
+		--netlist $(ECO_FLOW_DIR)/1_synth.v --chains $(ECO_FROZEN_DIR)/4_scan_chains.txt --out $(ECO_FLOW_DIR)/patch,$(ECO_FLOW_DIR)/7_1_patch.log)
+	@grep -vE "^endpoint" $(ECO_FLOW_DIR)/patch/7_1_patch.summary.txt
+	@mv $(ECO_FLOW_DIR)/patch/7_1_patch.odb $@
+
+$(ECO_FLOW_DIR)/7_2_extract.spef: $(ECO_FLOW_DIR)/7_1_patch.odb $(call eco_stamp,flow/extract.tcl)
+	@echo "late change: extraction of the patched database"
+	@$(call run,EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,$(ECO_FLOW_DIR)/7_2_extract.log)
+
+$(ECO_FLOW_DIR)/7_2_repair.odb: $(ECO_FLOW_DIR)/7_1_patch.odb $(ECO_FLOW_DIR)/7_2_extract.spef \
+		$(call eco_stamp,flow/eco_close.tcl flow/stage.tcl $(PLATFORM_SCRIPTS))
+	@echo "late change: repair with the frozen cells locked"
+	@$(call run,SRAM_HOLD_MARGIN=0 ECO_INPUT=$< ECO_SPEF=$(ECO_FLOW_DIR)/7_2_extract.spef ECO_OUTPUT=$@ \
+		$(OPENROAD) flow/eco_close.tcl,$(ECO_FLOW_DIR)/7_2_repair.log)
+	@grep -E "^(before|[0-9]+ (register|nets))" $(ECO_FLOW_DIR)/7_2_repair.log
+
+$(ECO_FLOW_DIR)/7_3_route.odb: $(ECO_FLOW_DIR)/7_2_repair.odb $(call eco_stamp,flow/eco_route.py)
+	@echo "late change: route of the open nets"
+	@$(call run,$(OPENROAD_PYTHON) flow/eco_route.py $< $@ $(ECO_FLOW_DIR)/7_3_route,$(ECO_FLOW_DIR)/7_3_route.log)
+	@grep -E "^(held|routed)|DRT-0199" $(ECO_FLOW_DIR)/7_3_route.log | tail -n 3

@@ -107,10 +107,14 @@ floorplan_check() {
 clock_check() {
     CHECK_DATABASE=$1 $tcl_session scripts/check_clock.tcl
 }
+macro_check() {
+    $python_session scripts/check_macros.py "$@"
+}
 
 # Good inputs
 good floorplan floorplan_check "$floorplan" "$placed"
 good clock clock_check "$clock_input"
+good macros macro_check "$placed" "$placed"
 python3 tests/checks/power_table.py "$work/power_good.tsv" | sed 's/^/      /'
 good sram_power python3 scripts/check_sram_power.py "$work/power_good.tsv"
 
@@ -140,6 +144,10 @@ break_copy orientation "$placed" \
 # Routing layers
 break_copy layer "$placed" \
     && bad layer floorplan "FAIL  no signal shape above M7" floorplan_check "$floorplan" "$work/bad_layer.odb"
+
+# Macro placement of the ECO: one soft-output macro a row higher
+break_copy macro_move "$placed" \
+    && bad macro_move macros "FAIL  every macro keeps" macro_check "$placed" "$work/bad_macro_move.odb"
 
 # Clock pins: one register off the clock, and one SRAM ahead of the tree
 break_copy clock_pin "$clock_input" \

@@ -111,6 +111,15 @@ elif kind == "sram_clock":
     iterm.disconnect()
     iterm.connect(root)
 
+elif kind == "macro_move":
+    # Move the westmost soft-output macro up by one placement row
+    macro = min((inst for inst in block.getInsts() if inst.getName().startswith("u_softout") and inst.getMaster().isBlock()),
+                key=lambda inst: inst.getBBox().xMin())
+    x, y = macro.getLocation()
+    row = block.getRows()[0].getSite().getHeight()
+    macro.setLocation(x, y + row)
+    print(f"moved {macro.getName()} up by {row / dbu:.3f} um")
+
 else:
     sys.exit(f"unknown kind {kind}")
 
