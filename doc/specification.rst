@@ -310,8 +310,12 @@ asynchronous one.
 Physical design
 ---------------
 
-The outline is 362.340 x 181.170 um, twice as wide as it is high, sized
-from the synthesized cell and macro area at 52% utilization. Utilization
+The outline is 362.340 x 181.170 um, twice as wide as it is high. It was
+sized at RTL freeze from the synthesized cell and macro area at 52%
+utilization, and the floorplan now takes it, and the PLL area with it,
+from these frozen figures (``DIE_WIDTH`` and ``DIE_HEIGHT``), so that a
+closing change to the netlist cannot move it. The floorplan check still
+holds the outline to 52% and 2:1. Utilization
 counts the standard cells and macros over the core less the PLL keep-out
 and its halo, and comes to 51.98% at the floorplan. The PLL keep-out
 takes the south-west corner, 72.468 x 54.351 um, and with its 3 um halo
@@ -356,18 +360,24 @@ the leaves' size, driven from the net above the nearest register leaf,
 so that the SRAMs are clocked at the leaves' level with the registers
 around them. The kernel store's gate stands beside the SRAM's clock pin
 in the same place of the tree and is an ``ICGx4_ASAP7_75t_R``.
-Setup is repaired at SS and hold at SS and FF in one session. Signals
+No register hangs on a branch net of the tree: one that the tree builder
+leaves there gets a buffer of the leaves' size beside it.
+Setup is repaired at SS and hold at SS and FF in one session, after the
+tree and after global routing, with margins that cover what detailed
+routing changes: 15 ps of setup, 10 ps of hold, 15 ps more hold at the
+SRAMs' inputs, and 15% of slew and capacitance. Repair may use SLVT
+cells, and the floorplan check holds their share under 25%. Signals
 route on M2 to M7, and M1 serves only pin access. A closing ECO stage on
 the routed database repairs the last misses on extracted parasitics
-(setup and hold with 10 ps of margin, slew with 10%), gives a buffer of
-its own to any register that the tree left on a branch net, moves only
-new and resized cells, and routes the design again before fill.
+(setup and hold with 10 ps of margin, slew with 10%), moves only new and
+resized cells, and routes only the nets whose pins changed, with every
+other routed net held as it is, before fill.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 1cfe020, the last change under ``rtl/``. The
-full pass from synthesis to routing called for no change to it: placement
+The RTL was frozen at commit 1cfe020, and since the fitter change below
+at commit 66f644a, the last change under ``rtl/``. The full pass from synthesis to routing called for no change to it: placement
 met setup with the flow's constraints, and the clock tree and global
 routing stages closed setup and hold by repair alone. The frozen outline
 is 362.340 x 181.170 um with the PLL area of 72.468 x 54.351 um in the
@@ -388,7 +398,7 @@ term. It registers the kernel store's set with the load, because a
 command's read can replace the read data in the next cycle. The
 accumulators therefore load one cycle later, still six cycles ahead of
 the first replayed sample, and the bench's pass still takes 39,005
-cycles.
+cycles (line coverage 99.90%, branches 99.32%, mutants 93.3%).
 
 Late change
 -----------
@@ -421,3 +431,38 @@ frozen routed database.
 The ECO's bench repeats run ``commands`` with the scale written during a
 pass and checks that the pass keeps its scale and the next pass takes
 the new one.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``eco/eco_patch.py`` makes it on
+the frozen design's routed database before fill. It synthesizes nothing
+itself: ``make eco-synth`` synthesizes the patched RTL copy with the
+frozen flow's script, and the patch compares that netlist with the
+frozen one register by register. A register or output whose fan-in cone
+has another structure and gives other values on 4,096 random patterns is
+a changed endpoint; one whose cone only has another structure (ABC maps a
+whole module at once) is taken as unchanged and left as it is, which
+rests on that simulation and not on a proof. For each, the script copies the new
+netlist's cone into the database from the nearest frozen nets that both
+netlists share, creates the new registers (the two ``extrinsic_scale``
+bits) as scan flip-flops, and removes the frozen cells that then drive
+nothing. The new flip-flops take the clock of their nearest frozen
+neighbour of the same unit and the same leaf, and join that neighbour's
+scan chain after it; the new chain lengths are written to a new chain
+report, which the scan shift simulation of the ECO reads.
+
+The new cells are placed at the mean position of the cells that they
+connect to and legalized with every frozen cell locked, so no frozen cell moves in the
+patch. The wires of every net whose pins changed are removed. The
+patched cones are then proved equal to the new netlist's with Yosys, and
+sign-off's equivalence check compares the whole final netlist with the
+new netlist.
+
+After the patch, the ECO's flow repeats the closing stage on it:
+extraction, repair with every unchanged cell locked, and the route of
+the open nets with every routed net held. Fill and the GDS follow as in
+the frozen flow. The design has no spare cells; the patch adds new cells
+in the free sites beside the soft-output logic instead, which the late
+change allows since only the outline, the pins and the macro placement
+must stay and at most 2% of the frozen standard cells may move.

@@ -1,5 +1,5 @@
-Closing ECO on the routed database (eco-1, eco-2)
-=================================================
+Closing ECO on the routed database (eco-1 to eco-5)
+===================================================
 
 ``flow/eco_close.tcl`` (``make eco``) starts from the routed database of
 signoff-2 (``6_2_droute.odb``), extracts it with the platform's RC rules
@@ -57,3 +57,70 @@ On the new extraction the stage ends with setup -12.8 ps at SS (TNS
 trellis paths by more than the 10 ps setup margin, so rerouting the
 whole design undid part of the setup repair. The sign-off figures of
 this database are in runs/signoff_third.rst.
+
+Causes of eco-1 and eco-2, and the incremental route (eco-3 to eco-5)
+---------------------------------------------------------------------
+
+The ECO notes of the sign-off command's closing guide describe an
+incremental round: remove fill, ``global_route -start_incremental``,
+edits with unchanged cells locked, wires destroyed only on changed nets,
+``-end_incremental``, ``detailed_route``, fill. Three runs on the
+signoff-2 database found why that round failed here, and the stage was
+rebuilt from what they showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it tried
+     - the tool's own lines and figures
+     - cause
+   * - eco-4
+     - the routed database read in a fresh session, no extraction, no
+       edit, ``detailed_route`` alone
+     - track assignment over 756,492 guides; the first iteration at
+       25 GB and 20% when it was stopped
+     - the database keeps the global router's guides (``dbGuide``) of
+       89,569 of its 89,575 nets, written by the global-route stage. The
+       detailed router routes every net that has guides, over the wires
+       that are already there. In eco-1 this is what broke the kept
+       wires' connectivity (``checkConnectivity``) before the crash.
+   * - eco-3
+     - the guides of every unchanged net cleared, the changed nets
+       routed, in the session of the edits
+     - track assignment on the changed nets only, then 972,937
+       violations at 30% of iteration 0, 36 GB, stopped
+     - without guides the kept wires are not taken as routed: the
+       router sees every kept shape as a foreign obstacle to the nets
+       that it rebuilds around them
+   * - eco-5
+     - every routed net held as a special net (its wire's shapes copied
+       to a special wire), guides cleared, only the open nets routed in
+       a session of its own (``flow/eco_route.py``)
+     - 40 hold buffers: 68 nets routed, 0 violations, 100 to 130 s,
+       1.8 GB
+     - two faults were found and fixed on the way. The router deletes
+       the wires of special nets when it writes its result (89,545 open
+       nets in LVS), so each held wire is detached from its net and
+       attached again after the route. Access points stored by the
+       earlier route stand on pins that the new run did not analyse,
+       and the write-back stopped with ``DRT-0300 Preferred access point
+       is not found`` and wrote no wire (64 opens in LVS), so the stage
+       destroys the stored access points first.
+
+eco-2 routed every net again in the session that had read the extracted
+parasitics and made the repair. The router reported 0 violations, and
+sign-off found 43,015 routing markers, 45,695 DRC markers (V1.M2.EN.2)
+and 18 LVS misses (run signoff-3). Its cause was not determined: the
+database was lost before it could be read again. The new stage does not
+take that path: extraction runs in a session of its own that writes no
+database (``flow/extract.tcl``), the repair session writes its database
+with only the changed nets' wires destroyed (``flow/eco_close.tcl``), and
+the route runs in a third session on that database. The placement,
+routing, DRC and LVS check of the eco-5 test database was started, and
+its result was lost with the machine; the first sign-off of a database
+routed this way is the release run.
+
+The stage now runs in ``make gds`` by default (``CLOSING_ECO = 1``):
+``6_3_eco.before.spef`` (extraction), ``6_3_1_eco.odb`` (repair) and
+``6_3_eco.odb`` (route).
