@@ -126,6 +126,16 @@ jobs. Its load average was 0.39 at the start and 5.57 at the end, so
 the figure is closer to an idle machine than the earlier runs.
 ``.ci/run`` passed (exit 0) with an empty ``HOME``.
 
+Run ci-release
+--------------
+
+``.ci/run`` on a clean clone of commit 8a2bd40, with an empty ``HOME``,
+at ``nice 19`` beside the release run's flow (placement and clock tree on
+8 threads): exit 0 after 599 s. The model tests (14 passed), the
+four-state run, the RTL sign-off (design, bench, coverage, mutants
+passed; mutants 336 s), the floorplan and scan check and the early
+sign-off (placement, exceptions, constrained, sdc passed) all ran.
+
 Failing case
 ------------
 

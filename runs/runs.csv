@@ -34,3 +34,4 @@ eco-2,8,closing ECO,87870,,11096,-0.0128,-0.0575,0.0012,,0,eco_close.rst
 signoff-3,8,sign-off,87873,81833,11096,-0.0128,,0.0040,,43015,signoff_third.rst
 selftest-9,8,own checks,,,,,,,,every check failed on its bad input,own_checks.rst
 signoff-quick,8,sign-off (part),,,,-0.0191,,-0.0070,,,signoff_second.rst
+ci-release,8,CI,,,,,,,,,ci_time.rst
