@@ -277,20 +277,24 @@ four-state-eco: eco-rtl
 own-checks-eco: check-routed-eco check-sram-power-eco scan-shift-eco four-state-eco
 
 # Sign-off
-# Both levels, the frozen design and the late change, side by side with
-# SIGNOFF_CORES each, then the project's own scripts on both. A failure of any
-# fails the target, after all have run. SIGNOFF_FLAGS=--record writes each run's
-# figures to runs/signoff.csv.
+# Both levels with SIGNOFF_CORES each, then the project's own scripts on both. The
+# frozen design's run starts as soon as its GDS is there, and the late change is
+# built beside it, then signed off beside it. A failure of any fails the target,
+# after all have run. SIGNOFF_FLAGS=--record writes each run's figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW_DIR)/6_final.gds eco-gds
+signoff: $(FLOW_DIR)/6_final.gds
 	@mkdir -p build/signoff
 	@status=0; \
 	signoff run signoff/sova.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova.log 2>&1 & frozen=$$!; \
-	signoff run signoff/sova_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova_eco.log 2>&1 & eco=$$!; \
+	if $(MAKE) --no-print-directory eco-gds; then \
+		signoff run signoff/sova_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova_eco.log 2>&1 || status=1; \
+	else \
+		echo "the late change's flow failed, so sova_eco is not signed off" > build/signoff/sova_eco.log; status=1; \
+	fi; \
 	wait $$frozen || status=1; \
-	wait $$eco || status=1; \
 	for level in sova sova_eco; do \
-		echo "$$level:"; grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff/$$level.log; \
+		echo "$$level:"; grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)|not signed off" build/signoff/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks own-checks-eco || status=1; \
 	exit $$status
