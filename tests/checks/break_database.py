@@ -117,7 +117,9 @@ elif kind == "macro_move":
                 key=lambda inst: inst.getBBox().xMin())
     x, y = macro.getLocation()
     row = block.getRows()[0].getSite().getHeight()
+    macro.setPlacementStatus("PLACED")
     macro.setLocation(x, y + row)
+    macro.setPlacementStatus("FIRM")
     print(f"moved {macro.getName()} up by {row / dbu:.3f} um")
 
 else:
