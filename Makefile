@@ -287,7 +287,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 	@mkdir -p build/signoff
 	@status=0; \
 	signoff run signoff/sova.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova.log 2>&1 & frozen=$$!; \
-	if $(MAKE) --no-print-directory eco-gds; then \
+	if $(MAKE) --no-print-directory eco-gds eco-tb; then \
 		signoff run signoff/sova_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova_eco.log 2>&1 || status=1; \
 	else \
 		echo "the late change's flow failed, so sova_eco is not signed off" > build/signoff/sova_eco.log; status=1; \
