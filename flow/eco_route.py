@@ -62,7 +62,10 @@ with open(f"{reports}.nets", "w") as listing:
         listing.write(net.getName() + "\n")
 
 # Route the open nets
+# The router takes its thread count from set_thread_count: from the command line's
+# -threads alone it ran on one thread (pin access: cpu time equal to elapsed time).
 for command in [
+        f"set_thread_count {os.environ['THREADS']}",
         f"set_routing_layers -signal {os.environ['MIN_ROUTING_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}"
         f" -clock {os.environ['MIN_CLOCK_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}",
         f"set_global_routing_layer_adjustment {os.environ['MIN_ROUTING_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}"
