@@ -1,17 +1,55 @@
 # Mamore-SOVA incremental route of an ECO
 import os
+import re
+import subprocess
 import sys
 import time
 
 import odb
 from openroad import Design, Tech
 
+# A round routes the open nets with every other net held. Where the router leaves
+# violations against held nets, which it cannot move, the next round reads the
+# violations, removes the wires of every net that they name, and routes again in
+# a session of its own; after the last round a violation fails the stage.
+ROUNDS = 3
 source, target, reports = sys.argv[1:4]
+round_number = int(sys.argv[4]) if len(sys.argv) > 4 else 1
+violations_from = sys.argv[5] if len(sys.argv) > 5 else None
 tech = Tech()
 design = Design(tech)
 design.readDb(source)
 block = design.getBlock()
 start = time.time()
+
+
+def violation_nets(report):
+    names = set()
+    with open(report) as lines:
+        for line in lines:
+            if line.strip().startswith("srcs:"):
+                names.update(re.findall(r"net:(\S+)", line))
+    return names
+
+
+def violation_count(report):
+    if not os.path.exists(report):
+        sys.exit(f"the router wrote no violation report {report}")
+    with open(report) as lines:
+        return sum(1 for line in lines if line.startswith("violation type:"))
+
+
+# Remove the wires of the nets in the last round's violations
+if violations_from:
+    ripped = 0
+    for name in sorted(violation_nets(violations_from)):
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"net {name} of {violations_from} is not in the database")
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+            ripped += 1
+    print(f"round {round_number}: removed the wires of {ripped} nets named in {violations_from}", flush=True)
 
 # Hold every routed net as a special net
 # The database keeps the global router's guides of every net, and the detailed
@@ -88,3 +126,14 @@ if unrouted:
     sys.exit(f"{len(unrouted)} nets left without wires, first {unrouted[0]}")
 design.evalTclString(f"write_db {target}")
 print(f"wrote {target}", flush=True)
+
+# Route again where violations remain
+left = violation_count(f"{reports}.drc.rpt")
+print(f"round {round_number}: {left} violations", flush=True)
+if left:
+    if round_number >= ROUNDS:
+        sys.exit(f"{left} violations left after {ROUNDS} rounds, see {reports}.drc.rpt")
+    threads = os.environ["THREADS"]
+    status = subprocess.run(["openroad", "-python", "-threads", threads, "-exit", os.path.abspath(sys.argv[0]), target, target,
+                             f"{reports}.{round_number + 1}", str(round_number + 1), f"{reports}.drc.rpt"])
+    sys.exit(status.returncode)
