@@ -18,9 +18,6 @@ set eco_spef [eco_setting ECO_SPEF $::env(FLOW_DIR)/6_3_eco.before.spef]
 set eco_output [eco_setting ECO_OUTPUT $::env(FLOW_DIR)/6_3_1_eco.odb]
 read_db $eco_input
 read_corner_libs
-set ::clock_tree_built 1
-read_flow_sdc
-set_propagated_clock [all_clocks]
 set_flow_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,7 +26,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Extracted parasitics of the routed wires, one set of rules for both corners
+# The constraints are read after them, because the port budgets count from the
+# register nearest the mean clock arrival, chosen when the constraints are read.
+# Read before the parasitics, that choice missed sign-off's by up to 43 ps at FF,
+# and 34 input ports missed hold by up to 5.9 ps at sign-off (run release-1).
 read_spef $eco_spef
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 puts [format "before: setup %.1f ps at SS, hold %.1f ps at FF" \
