@@ -57,6 +57,11 @@ eco-gds: eco-synth
 	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_3_route.odb
 	@$(MAKE) --no-print-directory gds FLOW_DIR=$(ECO_FLOW_DIR) FINAL_INPUT=7_3_route
 
+# The ECO's stages are rules of the frozen flow's make only. The make that fills
+# and streams the ECO's folder (FLOW_DIR on it) then takes the routed database
+# as it is: with these rules, it followed them back to a synthesis of the frozen
+# RTL into the ECO's folder (run release-1).
+ifeq ($(FLOW_DIR),$(ECO_FROZEN_DIR))
 $(ECO_FLOW_DIR)/7_1_patch.odb: $(ECO_START) $(ECO_FROZEN_DIR)/1_synth.v $(ECO_FLOW_DIR)/1_synth.v \
 		$(ECO_FROZEN_DIR)/4_scan_chains.txt $(call eco_stamp,eco/eco_patch.py)
 	@echo "late change: netlist patch on $(ECO_START)"
@@ -81,3 +86,4 @@ $(ECO_FLOW_DIR)/7_3_route.odb: $(ECO_FLOW_DIR)/7_2_repair.odb $(call eco_stamp,f
 	@echo "late change: route of the open nets"
 	@$(call run,$(OPENROAD_PYTHON) flow/eco_route.py $< $@ $(ECO_FLOW_DIR)/7_3_route,$(ECO_FLOW_DIR)/7_3_route.log)
 	@grep -E "^(held|routed)|DRT-0199" $(ECO_FLOW_DIR)/7_3_route.log | tail -n 3
+endif

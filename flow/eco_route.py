@@ -12,7 +12,7 @@ from openroad import Design, Tech
 # violations against held nets, which it cannot move, the next round reads the
 # violations, removes the wires of every net that they name, and routes again in
 # a session of its own; after the last round a violation fails the stage.
-ROUNDS = 3
+ROUNDS = 5
 source, target, reports = sys.argv[1:4]
 round_number = int(sys.argv[4]) if len(sys.argv) > 4 else 1
 violations_from = sys.argv[5] if len(sys.argv) > 5 else None
