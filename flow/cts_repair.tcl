@@ -15,10 +15,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # Time the built tree
 # The SDC is read again so that the port budgets follow the tree's mean arrival.
+# The parasitics come first, because the budgets' reference register is chosen when
+# the SDC is read: chosen without them, it missed sign-off's choice, and 34 input
+# ports missed hold at FF (run release-1).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_clock_skew -setup > $reports.skew_pre.rpt
 report_clock_skew -hold >> $reports.skew_pre.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports.pre_repair.rpt

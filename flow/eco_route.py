@@ -8,14 +8,67 @@ import time
 import odb
 from openroad import Design, Tech
 
-# A round routes the open nets with every other net held. Where the router leaves
-# violations against held nets, which it cannot move, the next round reads the
-# violations, removes the wires of every net that they name, and routes again in
-# a session of its own; after the last round a violation fails the stage.
-ROUNDS = 5
+# A round routes the open nets with every other net held. The router cannot move a
+# held net, and it does not see corner spacing between a held net's wires and the
+# new ones: sign-off found 28 corner-spacing misses on M2 and M3 between a rerouted
+# and a held net where the router reported none (run release-1). After each round a
+# session of its own therefore reads the routed database with every net as a plain
+# net, runs the router's checker (drt::check_drc), and keeps the violations that
+# touch a net that this ECO routed; on the same database the checker found exactly
+# sign-off's 28 that way. Its other findings lie between nets of the sign-off
+# route, which sign-off passes, and are left out. Where violations remain, the next
+# round removes the wires of every net that they name and routes again; after the
+# last round the stage writes the database with the violations listed, and
+# sign-off's routing and DRC checks judge them.
+#
+#   eco_route.py SOURCE TARGET REPORTS [ROUND VIOLATIONS ECO_NETS]
+#   eco_route.py --check DATABASE ECO_NETS REPORT
+ROUNDS = 3
+THREADS = os.environ["THREADS"]
+VIOLATION = re.compile(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)")
+
+
+def read_violations(report):
+    if not os.path.exists(report):
+        sys.exit(f"no violation report {report}")
+    text = open(report).read()
+    found = [(kind, re.findall(r"net:(\S+)", sources), box, sources) for kind, sources, box in VIOLATION.findall(text)]
+    if len(found) != text.count("violation type:"):
+        sys.exit(f"{report}: {text.count('violation type:')} violations, of which only {len(found)} could be read")
+    return found
+
+
+def write_violations(report, violations):
+    with open(report, "w") as channel:
+        for kind, _, box, sources in violations:
+            channel.write(f"violation type: {kind}\n\tsrcs: {sources}\n\tbbox = {box}\n")
+
+
+def session(*arguments):
+    return subprocess.run(["openroad", "-python", "-threads", THREADS, "-exit",
+                           os.path.abspath(sys.argv[0]), *arguments]).returncode
+
+
+# Check mode: the router's checker on the whole routed database
+if sys.argv[1] == "--check":
+    database, eco_nets, report = sys.argv[2:5]
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(database)
+    ours = set(open(eco_nets).read().split())
+    design.evalTclString(f"set_thread_count {THREADS}")
+    design.evalTclString(f"drt::check_drc -output_file {report}.all")
+    found = read_violations(f"{report}.all")
+    kept = [violation for violation in found if ours & set(violation[1])]
+    write_violations(report, kept)
+    print(f"check: {len(found)} violations in the database, {len(kept)} touch the {len(ours)} nets of the ECO",
+          flush=True)
+    sys.exit(0)
+
 source, target, reports = sys.argv[1:4]
 round_number = int(sys.argv[4]) if len(sys.argv) > 4 else 1
 violations_from = sys.argv[5] if len(sys.argv) > 5 else None
+eco_nets_from = sys.argv[6] if len(sys.argv) > 6 else None
 tech = Tech()
 design = Design(tech)
 design.readDb(source)
@@ -24,20 +77,7 @@ start = time.time()
 
 
 def violation_nets(report):
-    names = set()
-    with open(report) as lines:
-        for line in lines:
-            if line.strip().startswith("srcs:"):
-                names.update(re.findall(r"net:(\S+)", line))
-    return names
-
-
-def violation_count(report):
-    if not os.path.exists(report):
-        sys.exit(f"the router wrote no violation report {report}")
-    with open(report) as lines:
-        return sum(1 for line in lines if line.startswith("violation type:"))
-
+    return {name for _, names, _, _ in read_violations(report) for name in names}
 
 # Remove the wires of the nets in the last round's violations
 if violations_from:
@@ -98,6 +138,20 @@ print(f"held {len(held)} routed nets with {shapes} shapes; {len(open_nets)} nets
 with open(f"{reports}.nets", "w") as listing:
     for net in open_nets:
         listing.write(net.getName() + "\n")
+eco_nets = set(open(eco_nets_from).read().split()) if eco_nets_from else set()
+eco_nets.update(net.getName() for net in open_nets)
+with open(f"{reports}.eco_nets", "w") as listing:
+    listing.write("".join(f"{name}\n" for name in sorted(eco_nets)))
+
+# Nothing to route: the database is written back as it was read
+if not any(net.getITermCount() + net.getBTermCount() > 1 for net in open_nets):
+    for net, swire, wire in held:
+        odb.dbSWire_destroy(swire)
+        net.clearSpecial()
+        wire.attach(net)
+    design.evalTclString(f"write_db {target}")
+    print(f"no net to route; wrote {target}", flush=True)
+    sys.exit(0)
 
 # Route the open nets
 # The router takes its thread count from set_thread_count: from the command line's
@@ -127,13 +181,15 @@ if unrouted:
 design.evalTclString(f"write_db {target}")
 print(f"wrote {target}", flush=True)
 
-# Route again where violations remain
-left = violation_count(f"{reports}.drc.rpt")
-print(f"round {round_number}: {left} violations", flush=True)
-if left:
+# Check, and route again where violations remain
+if session("--check", target, f"{reports}.eco_nets", f"{reports}.check.rpt") != 0:
+    sys.exit("the check session failed")
+violations = read_violations(f"{reports}.drc.rpt") + read_violations(f"{reports}.check.rpt")
+write_violations(f"{reports}.violations.rpt", violations)
+print(f"round {round_number}: {len(violations)} violations, see {reports}.violations.rpt", flush=True)
+if violations:
     if round_number >= ROUNDS:
-        sys.exit(f"{left} violations left after {ROUNDS} rounds, see {reports}.drc.rpt")
-    threads = os.environ["THREADS"]
-    status = subprocess.run(["openroad", "-python", "-threads", threads, "-exit", os.path.abspath(sys.argv[0]), target, target,
-                             f"{reports}.{round_number + 1}", str(round_number + 1), f"{reports}.drc.rpt"])
-    sys.exit(status.returncode)
+        print(f"VIOLATIONS LEFT: {len(violations)} after {ROUNDS} rounds, see {reports}.violations.rpt", flush=True)
+        sys.exit(0)
+    sys.exit(session(target, target, f"{reports}.{round_number + 1}", str(round_number + 1),
+                     f"{reports}.violations.rpt", f"{reports}.eco_nets"))

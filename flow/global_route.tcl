@@ -5,6 +5,11 @@ set_thread_count $::env(THREADS)
 
 read_db $::env(FLOW_DIR)/5_cts.odb
 read_corner_libs
+# The placement's parasitics come before the SDC, because the port budgets'
+# reference register is chosen when the SDC is read: chosen without them, it missed
+# sign-off's choice, and 34 input ports missed hold at FF (run release-1).
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
@@ -14,7 +19,6 @@ set reports $::env(FLOW_DIR)/6_1_groute
 
 # Routing layers and capacity
 # Signals and the clock stay on M2 to M7, so that M8 and M9 carry only the grid.
-source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
