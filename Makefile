@@ -277,26 +277,31 @@ four-state-eco: eco-rtl
 own-checks-eco: check-routed-eco check-sram-power-eco scan-shift-eco four-state-eco
 
 # Sign-off
-# Both levels with SIGNOFF_CORES each, then the project's own scripts on both. The
-# frozen design's run starts as soon as its GDS is there, and the late change is
-# built beside it, then signed off beside it. A failure of any fails the target,
+# Both levels with SIGNOFF_CORES each, each followed by the project's own scripts
+# on it. The frozen design's run starts as soon as its GDS is there, and the late
+# change is built beside it, then signed off. A failure of any fails the target,
 # after all have run. SIGNOFF_FLAGS=--record writes each run's figures to
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/6_final.gds
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/sova.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova.log 2>&1 & frozen=$$!; \
+	{ signoff run signoff/sova.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova.log 2>&1; \
+	  frozen=$$?; \
+	  $(MAKE) --no-print-directory -k own-checks > build/signoff/sova_own.log 2>&1 || frozen=1; \
+	  exit $$frozen; } & frozen=$$!; \
 	if $(MAKE) --no-print-directory eco-gds eco-tb; then \
 		signoff run signoff/sova_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova_eco.log 2>&1 || status=1; \
+		$(MAKE) --no-print-directory -k own-checks-eco > build/signoff/sova_eco_own.log 2>&1 || status=1; \
 	else \
 		echo "the late change's flow failed, so sova_eco is not signed off" > build/signoff/sova_eco.log; status=1; \
+		: > build/signoff/sova_eco_own.log; \
 	fi; \
 	wait $$frozen || status=1; \
 	for level in sova sova_eco; do \
 		echo "$$level:"; grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)|not signed off" build/signoff/$$level.log; \
+		grep -E "^FAIL|checks passed|checks failed|[0-9]+ failed|(SCAN_SHIFT|FOUR_STATE) (PASS|FAIL)|\*\*\*" build/signoff/$${level}_own.log; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks own-checks-eco || status=1; \
 	exit $$status
 
 # Hand-off views
