@@ -221,3 +221,35 @@ length, with the chain's inversion parity and no unknown bit.
 ``tests/scan_shift/selftest.sh`` breaks one link of a copy and expects
 the run to fail. Capture cycles and the timing of ``scan_en`` are left to
 sign-off's shift mode.
+
+Late change bench
+-----------------
+
+The late change's bench is the frozen bench with ``eco/tb.patch``
+applied (``make eco-tb``, ``build/eco/tb/sova_tb.sv``), and runs the same
+twelve runs on the patched RTL. Its expected data come from the
+reference model with the extrinsic scale, in ``tests/cases/eco``; at
+scale code 0 the model gives the frozen vectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - what it adds
+   * - ``workload``
+     - three more passes with fit, at scale codes 1, 2 and 3 (3/4, 1/2
+       and 1). The ``CONFIG_WRITE`` of ``SO_CTRL`` for each later pass is
+       sent while the pass before it detects, read back at once, and every
+       ``so_data`` beat of each pass is compared bit for bit with the model
+       at the scale that was set when the pass was accepted.
+   * - ``commands``
+     - ``SO_CTRL`` is written with another scale as pass A starts and
+       while pass B waits for the drain; pass A keeps the scale it was
+       accepted with, and pass C takes the one written while pass B
+       waited. Each pass's soft outputs are compared with the model's.
+
+The pass length (``bench_pass_cycles``) is measured as in the frozen
+bench. Sign-off's coverage and mutants run on the patched RTL with this
+bench (configuration ``signoff/sova_eco.toml``). The frozen RTL fails the
+patched bench, at the first pass at another scale.

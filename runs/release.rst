@@ -1,0 +1,109 @@
+Release runs (release-1, release-2)
+===================================
+
+Each release run is ``make signoff THREADS=8 ROUTE_THREADS=12
+SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` in a clone of the repository
+that stands beside the project's checkout, so that the ``lock`` check
+finds the locked limits. The clone's ``build/`` began empty. Between the
+runs the clone was brought to a later commit with ``git pull``, and make
+rebuilt each stage whose scripts, sources or settings changed in content.
+
+release-1
+---------
+
+The clone of commit 7ca87e6 ran the flow from synthesis to the closing
+ECO. Three faults showed there and were mended in the clone's later
+commits before its sign-off run (commit 7c441a0):
+
+- The incremental route ran on one thread. Its pin access took 4 min
+  46 s of processor time in 4 min 46 s (``DRT-0267``): the router takes
+  its thread count from ``set_thread_count``, not from the Python
+  session's ``-threads``. With it, pin access took 52 s on 6 threads.
+- The incremental route left 5 M2 shorts between new and held nets,
+  which the router cannot move. The stage now routes in rounds: the next
+  round removes the wires of every net that the violations name and
+  routes again. The second round ended with 0 violations in 116 s.
+- ``make`` of the late change's fill and GDS, which runs with
+  ``FLOW_DIR`` on the ECO's folder, followed the ECO's stage rules back to
+  a synthesis of the frozen RTL into that folder, and the patch then
+  found nothing to patch. The ECO's stage rules now exist only in the
+  frozen flow's make.
+
+Stage figures (the stage summaries in ``build/flow``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis
+     - 89,913 cells (82,031 logic), 15 macros
+   * - floorplan
+     - 52.14% utilization at 362.340 x 181.170 um
+   * - placement
+     - setup +14 ps, 85,016 cells
+   * - clock tree and repair
+     - setup +17.1 ps at SS, hold +6.2 ps at FF, 88,268 cells
+   * - global route and repair
+     - setup +1.5 ps at SS, hold +9.3 ps at FF, 88,430 cells, SLVT
+       0.09%
+   * - detailed route
+     - violations by iteration 26,213, 2,911, 1,704, 42, 2, 1, 1, 0;
+       32 min 26 s on 12 threads, 33.9 GB peak
+   * - closing ECO repair
+     - before: setup -15.4 ps at SS, hold +1.0 ps at FF; 12 cells swapped
+       to a faster threshold voltage, 3 slew buffers, 94 hold buffers; 220 nets changed
+   * - closing ECO route
+     - 224 nets in round 1 (5 shorts left), 14 in round 2 (0)
+
+The sign-off of ``sova`` ended:
+
+::
+
+    SIGNOFF FAIL sova (not signed off): 23 passed; failed: routing, drc, slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+clocks and electrical failed only on pending rows with nothing left to
+cover: no clock pin and no signal pin broke its slew limit. Setup passed
+(+12.0 ps at SS). Two misses remained.
+
+Hold at FF: 34 of 20,569 endpoints, worst -5.9 ps, all from input
+ports (``sts_ready`` to ``sts_valid``, ``smp_data[0]``,
+``cmd_data[18]`` ...). The port budgets count from the register nearest
+the mean clock arrival, which the SDC chooses when it is read. The
+closing ECO read the SDC before the extracted parasitics, so it chose its
+reference on wires without resistance or capacitance, and its repair saw
+hold +1.0 ps where sign-off saw the ports' misses. Read after the
+parasitics, the same database reads hold -14.4 ps at FF, and the repair
+adds 189 hold buffers for 131 endpoints. The clock-tree and global-route
+repairs read the SDC before any parasitics too, and now estimate them
+first.
+
+Routing and DRC: sign-off's routing check found 28 corner-spacing
+misses (10 on M2, 18 on M3) and the DRC deck 12 (M2.S.6 and M3.S.6),
+every one between a net that the closing ECO routed and a held net. The
+router had reported 0: it does not check corner spacing between a new
+wire and a special net's wire. The router's own checker
+(``drt::check_drc``) on the whole routed database, with every net a
+plain net, reports 1,033 violations; the 28 of them that touch a net of
+the ECO are exactly sign-off's 28. The rest lie between nets of the main
+detailed route, which sign-off passes. The incremental route now runs
+that checker after each round and routes the nets of such violations
+again. On this database a second round left 23 corner-spacing misses of
+the same kind out of 50 nets routed, so the rounds shrink them slowly
+and at most three are run.
+
+Other figures of release-1's ``sova`` (report.json): power 64.38 mW,
+static drop 1.65% (11.6 mV), clock latency 334 ps, skew 88 ps, port skew
+45 ps, clock slew 44.4 ps at TT, 88,530 placed cells, 50.1% final
+utilization, wire 521,505 um, line coverage 99.90%, branch coverage
+99.32%, mutants 93.3%, bench 39,005 cycles a pass. The own scripts on
+its database passed: the routed floorplan check, the clock check, the
+SRAM power check and the scan shift simulation (923 s).
+
+The late change's first patch on this database: 98 changed endpoints,
+2 new registers (``u_softout.extrinsic_scale[0..1]``, chain 3, now 1,151
+flops), 380 cells added, 284 removed, 553 nets changed, 0 frozen cells
+moved, patched cones proved equal; repair before: setup +12.1 ps at SS,
+hold +1.4 ps at FF, 2 hold buffers; route in three rounds (31, 1, 0
+violations). Its sign-off did not run, because of the make fault above.
