@@ -60,8 +60,12 @@ GRT_ADJUSTMENT_M2 = 0.15
 DRT_END_ITERATION = 12
 CLOSING_ECO ?= 1
 FINAL_INPUT := $(if $(filter 1,$(CLOSING_ECO)),6_3_eco,6_2_droute)
+# The closing ECO repairs hold only where the extraction shows a miss. Sign-off of
+# the detailed route alone passed setup and hold in every mode at every corner (run
+# noeco-1), while a 10 ps margin added 68 hold buffers there, and the 147 nets
+# routed again left 38 corner-spacing violations against held nets (run release-2).
 ECO_SETUP_MARGIN = 10
-ECO_HOLD_MARGIN = 10
+ECO_HOLD_MARGIN = 0
 ECO_SLEW_MARGIN = 10
 FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 TAP_CELL = TAPCELL_ASAP7_75t_R

@@ -13,9 +13,9 @@ from openroad import Design, Tech
 # new ones: sign-off found 28 corner-spacing misses on M2 and M3 between a rerouted
 # and a held net where the router reported none (run release-1). After each round a
 # session of its own therefore reads the routed database with every net as a plain
-# net, runs the router's checker (drt::check_drc), and keeps the violations that
-# touch a net that this ECO routed; on the same database the checker found exactly
-# sign-off's 28 that way. Its other findings lie between nets of the sign-off
+# net, runs the router's checker (drt::check_drc) on the tiles that the ECO's wires
+# touch, and keeps the violations that touch a net that this ECO routed; on the
+# same database the checker found exactly sign-off's 28 that way. Its other findings lie between nets of the sign-off
 # route, which sign-off passes, and are left out. Where violations remain, the next
 # round removes the wires of every net that they name and routes again; after the
 # last round the stage writes the database with the violations listed, and
@@ -49,20 +49,55 @@ def session(*arguments):
                            os.path.abspath(sys.argv[0]), *arguments]).returncode
 
 
-# Check mode: the router's checker on the whole routed database
+# Check mode: the router's checker on the tiles that the ECO's wires touch
+# On the whole die the checker took 32 GB for a quarter of it and was killed for
+# memory beside a sign-off run (run release-2); a 40 um tile takes about 1 GB.
+TILE = 40.0
 if sys.argv[1] == "--check":
     database, eco_nets, report = sys.argv[2:5]
     tech = Tech()
     design = Design(tech)
     design.readDb(database)
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    tile = int(TILE * dbu)
     ours = set(open(eco_nets).read().split())
+    tiles = set()
+    for name in ours:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                box = shape.shape
+                for x in range((box.xMin() - die.xMin()) // tile, (box.xMax() - die.xMin()) // tile + 1):
+                    for y in range((box.yMin() - die.yMin()) // tile, (box.yMax() - die.yMin()) // tile + 1):
+                        tiles.add((x, y))
     design.evalTclString(f"set_thread_count {THREADS}")
-    design.evalTclString(f"drt::check_drc -output_file {report}.all")
-    found = read_violations(f"{report}.all")
-    kept = [violation for violation in found if ours & set(violation[1])]
+    found = {}
+    margin = dbu
+    for number, (x, y) in enumerate(sorted(tiles)):
+        x1 = max(die.xMin(), die.xMin() + x * tile - margin)
+        y1 = max(die.yMin(), die.yMin() + y * tile - margin)
+        x2 = min(die.xMax(), die.xMin() + (x + 1) * tile + margin)
+        y2 = min(die.yMax(), die.yMin() + (y + 1) * tile + margin)
+        part = f"{report}.tile{number}"
+        result = design.evalTclString(f"catch {{drt::check_drc -box {{{x1} {y1} {x2} {y2}}} -output_file {part}}} message; "
+                                      "set message")
+        if not os.path.exists(part):
+            sys.exit(f"the checker wrote no report for tile {x1} {y1} {x2} {y2}: {result}")
+        for violation in read_violations(part):
+            found[(violation[0], violation[2], violation[3])] = violation
+        os.remove(part)
+    kept = [violation for violation in found.values() if ours & set(violation[1])]
     write_violations(report, kept)
-    print(f"check: {len(found)} violations in the database, {len(kept)} touch the {len(ours)} nets of the ECO",
-          flush=True)
+    print(f"check: {len(tiles)} tiles of {TILE:.0f} um, {len(found)} violations, {len(kept)} touch the "
+          f"{len(ours)} nets of the ECO", flush=True)
     sys.exit(0)
 
 source, target, reports = sys.argv[1:4]
