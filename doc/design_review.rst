@@ -31,10 +31,10 @@ First review
        z, errors for all 128 candidates, squares, and the decisions
        select as they arrive (specification, Trellis pipeline). The
        error is saturated to 8 bits before the square.
-     - ``workload`` bit-exact (commit 532d3fb); placed at 8 states
-       with -0.056 ns worst slack at SS, loop paths inside it (run
-       place-8); open: timing at sign-off
-     - part
+     - ``workload`` bit-exact (commit 532d3fb); the loop was the
+       worst path at -12.8 ps in signoff-3; sign-off setup at SS with
+       extracted parasitics and 5% OCV: «R1_SETUP» (run release-3)
+     - «R1_STATE»
    * - R2
      - With ``scan_en`` = 1 by case analysis in ``shift``, OpenSTA
        passes no edge through the clock gates and gated registers go
@@ -42,19 +42,20 @@ First review
      - blocking
      - ``scan_en`` is 0 by case analysis only in ``func``, and free in
        ``shift`` and in the flow's constraints.
-     - the early constraint checks pass in both modes (run
-       place-8); slack in ``shift`` and the scan shift simulation need
-       the clock tree
-     - open
+     - sign-off's slack in ``shift`` with ``scan_en`` free, at every
+       corner, and the scan shift simulation through all eight chains of
+       the routed netlist (run release-3)
+     - «R2_STATE»
    * - R3
      - A gate's enable is unknown or 0 at power-up, so registers behind
        it miss the synchronous reset.
      - blocking
      - Each unit's reset copy is ORed into its gates' enables; the
        minimum reset length counts to the last unit's copy (3 edges).
-     - four-state run and ``reset_min``; open: gate-level runs
-       from random starts
-     - part
+     - four-state run and ``reset_min``; sign-off's gate-level
+       simulation, which starts every register at random, passes the
+       bench's runs on the final netlist (gatesim, run release-3)
+     - «R3_STATE»
    * - R4
      - A capture command waited behind a stalled drain while the front
        end streamed the sector, which was lost without an error.
@@ -102,8 +103,9 @@ First review
        each SRAM's total.
      - ``scripts/check_sram_power.py`` on run signoff-1's table, which
        caught the first setting; every SRAM at its figure after the fix
-       (run signoff-power)
-     - fixed
+       (run signoff-power) and on the tables of both designs (run
+       release-3)
+     - «R8_STATE»
    * - R9
      - The trial fitter region lay under the capture row, and the
        kernel store's pins could not face the fitter.
@@ -163,5 +165,8 @@ Second review
      - moderate
      - Every configuration field is copied at pass start and takes
        effect at the next pass.
-     - ``commands`` and ``capture`` (commit 532d3fb)
-     - passed
+     - ``commands`` and ``capture`` (commit 532d3fb); the late change's
+       scale, copied when a pass is accepted, by the late change's
+       ``workload`` and ``commands`` runs (sova_eco sign-off bench, run
+       release-3)
+     - «C4_STATE»

@@ -369,9 +369,15 @@ SRAMs' inputs, and 15% of slew and capacitance. Repair may use SLVT
 cells, and the floorplan check holds their share under 25%. Signals
 route on M2 to M7, and M1 serves only pin access. A closing ECO stage on
 the routed database repairs the last misses on extracted parasitics
-(setup and hold with 10 ps of margin, slew with 10%), moves only new and
-resized cells, and routes only the nets whose pins changed, with every
-other routed net held as it is, before fill.
+(setup with 10 ps of margin, hold without one, slew with 10%), moves only
+new and resized cells, and routes only the nets whose pins changed, with
+every other routed net held as it is, before fill. The router does not
+see corner spacing between a new wire and a held one, so after each
+round of that route the router's own checker runs on the tiles around
+the new wires, and the nets of any violation that it finds are routed
+again, in up to three rounds. Every repair reads the constraints after
+the parasitics, since the port budgets' reference register is chosen
+when the constraints are read.
 
 RTL freeze
 ~~~~~~~~~~

@@ -1,5 +1,5 @@
-Release runs (release-1, release-2)
-===================================
+Release runs (release-1 to release-3, noeco-1)
+===============================================
 
 Each release run is ``make signoff THREADS=8 ROUTE_THREADS=12
 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` in a clone of the repository
@@ -107,3 +107,73 @@ flops), 380 cells added, 284 removed, 553 nets changed, 0 frozen cells
 moved, patched cones proved equal; repair before: setup +12.1 ps at SS,
 hold +1.4 ps at FF, 2 hold buffers; route in three rounds (31, 1, 0
 violations). Its sign-off did not run, because of the make fault above.
+
+release-2
+---------
+
+The clone at commit d9760e2 chose the port budgets' reference register
+on parasitics in the clock-tree, global-route and closing-ECO repairs.
+Stage figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - clock tree and repair
+     - before repair: setup -33 ps, hold -39 ps; 2,615 hold buffers;
+       after: setup +17.1 ps at SS, hold +6.2 ps at FF, 88,400 cells
+   * - global route and repair
+     - setup +1.5 ps at SS, hold +8.4 ps at FF, 88,561 cells, SLVT 0.16%
+   * - detailed route
+     - 0 violations after 12 iterations
+   * - closing ECO repair
+     - before: setup +17.8 ps at SS, hold +1.1 ps at FF; 4 slew buffers,
+       68 hold buffers for the 10 ps margin; 143 nets changed
+   * - closing ECO route
+     - round 1: 147 nets, 6 router violations; the check session was
+       killed for memory (``Out of memory: Killed process ...
+       openroad.bin``, 31 GB) beside the noeco-1 sign-off run, and the
+       stage failed
+
+Run again by hand, the check found 38 corner-spacing violations that
+touch the 147 nets, so the rounds could not have cleared them. The check
+now runs the router's checker on 40 um tiles around the ECO's wires
+(about 1 GB a tile, against 32 GB for a quarter of the die), and found the
+same 38 that way.
+
+noeco-1
+-------
+
+The detailed route of release-2 (``6_2_droute.odb``), filled and
+streamed with the flow's own scripts into a folder of its own, and
+``signoff run --only slack,clocks,electrical,routing,drc,lvs`` on it
+with a copy of the configuration that names those files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - PASS, 36 of 36 items: setup and hold in both modes at every corner
+   * - clocks
+     - PASS
+   * - routing
+     - PASS
+   * - lvs
+     - PASS
+   * - electrical
+     - FAIL: 58 pins over the 0.32 ns slew limit at SS (worst
+       ``_45507_/B`` at 0.3653 ns), 62 at FF
+   * - drc
+     - «NOECO_DRC»
+
+So the detailed route needs the closing ECO for slew only, which
+``repair_design`` mends with 4 buffers, and not for hold. The closing ECO
+now repairs hold without a margin.
+
+release-3
+---------
+
+«RELEASE3»
