@@ -103,6 +103,65 @@ puts "$count register clock pins given a buffer"
 # Repair on the extracted parasitics
 # The margins stand for the difference between this extraction and sign-off's.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+# Split the loads of every net whose loads miss the slew limit on the extracted wires
+# repair_design judges a net by its driver. net2081, the net of a placement buffer
+# with 130 loads, kept 58 loads at up to 0.365 ns against 0.32 at sign-off (runs
+# noeco-1 and release-3) while its driver met the limit, because the wire's
+# resistance slows the far loads. Each group of at most 32 loads, taken in order of
+# x, gets a buffer at its centre.
+proc slew_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+set split_nets {}
+foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} continue
+    dict set split_nets [get_full_name $net] $net
+}
+set split_buffers 0
+dict for {name net} $split_nets {
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend loads [list $x $y $pin]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / 32.0))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set sx 0
+        set sy 0
+        set pins {}
+        foreach load $group {
+            lassign $load x y pin
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            lappend pins $pin
+        }
+        set cx [expr {$sx / double([llength $group]) / $dbu}]
+        set cy [expr {$sy / double([llength $group]) / $dbu}]
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -location [list $cx $cy] -load_pins $pins \
+            -buffer_name "slew_split_$split_buffers" -net_name "slew_split_net_$split_buffers"
+        incr split_buffers
+    }
+    puts "[get_full_name $net]: [llength $loads] loads split over $groups buffers"
+}
+puts "$split_buffers buffers split the loads of [dict size $split_nets] nets"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 
