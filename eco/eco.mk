@@ -37,7 +37,9 @@ eco-synth: eco-rtl
 # routed database before fill, with every frozen cell locked, and removes the wires
 # of the nets that it changes. The patched database is extracted, repaired with
 # every unchanged cell locked (flow/eco_close.tcl), and its open nets are routed
-# with every routed net held (flow/eco_route.py). Fill, the final database and the
+# with every routed net held (flow/eco_route.py), in up to five rounds since the
+# late change routes some 550 nets (32 router violations after its first round,
+# run release-3). Fill, the final database and the
 # GDS then come from the frozen flow's stages on the ECO's folder. The patch writes
 # its new scan chain report, changed nets and summary to $(ECO_FLOW_DIR)/patch, and
 # its database reaches the stage's name only when the patch passes.
@@ -84,6 +86,6 @@ $(ECO_FLOW_DIR)/7_2_repair.odb: $(ECO_FLOW_DIR)/7_1_patch.odb $(ECO_FLOW_DIR)/7_
 
 $(ECO_FLOW_DIR)/7_3_route.odb: $(ECO_FLOW_DIR)/7_2_repair.odb $(call eco_stamp,flow/eco_route.py)
 	@echo "late change: route of the open nets"
-	@$(call run,$(OPENROAD_PYTHON) flow/eco_route.py $< $@ $(ECO_FLOW_DIR)/7_3_route,$(ECO_FLOW_DIR)/7_3_route.log)
+	@$(call run,ECO_ROUTE_ROUNDS=5 $(OPENROAD_PYTHON) flow/eco_route.py $< $@ $(ECO_FLOW_DIR)/7_3_route,$(ECO_FLOW_DIR)/7_3_route.log)
 	@grep -E "^(held|routed)|DRT-0199" $(ECO_FLOW_DIR)/7_3_route.log | tail -n 3
 endif
