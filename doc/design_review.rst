@@ -33,8 +33,8 @@ First review
        error is saturated to 8 bits before the square.
      - ``workload`` bit-exact (commit 532d3fb); the loop was the
        worst path at -12.8 ps in signoff-3; sign-off setup at SS with
-       extracted parasitics and 5% OCV: «R1_SETUP» (run release-3)
-     - «R1_STATE»
+       extracted parasitics and 5% OCV: +18.2 ps (run release-3)
+     - passed
    * - R2
      - With ``scan_en`` = 1 by case analysis in ``shift``, OpenSTA
        passes no edge through the clock gates and gated registers go
@@ -42,10 +42,11 @@ First review
      - blocking
      - ``scan_en`` is 0 by case analysis only in ``func``, and free in
        ``shift`` and in the flow's constraints.
-     - sign-off's slack in ``shift`` with ``scan_en`` free, at every
-       corner, and the scan shift simulation through all eight chains of
-       the routed netlist (run release-3)
-     - «R2_STATE»
+     - sign-off's slack in ``shift`` with ``scan_en`` free passes at every
+       corner (setup +1,823 ps at SS, run release-3), and the scan shift
+       simulation flushes all eight chains of the routed netlist (run
+       release-1)
+     - passed
    * - R3
      - A gate's enable is unknown or 0 at power-up, so registers behind
        it miss the synchronous reset.
@@ -55,7 +56,7 @@ First review
      - four-state run and ``reset_min``; sign-off's gate-level
        simulation, which starts every register at random, passes the
        bench's runs on the final netlist (gatesim, run release-3)
-     - «R3_STATE»
+     - passed
    * - R4
      - A capture command waited behind a stalled drain while the front
        end streamed the sector, which was lost without an error.
@@ -103,9 +104,8 @@ First review
        each SRAM's total.
      - ``scripts/check_sram_power.py`` on run signoff-1's table, which
        caught the first setting; every SRAM at its figure after the fix
-       (run signoff-power) and on the tables of both designs (run
-       release-3)
-     - «R8_STATE»
+       (run signoff-power) and on release-1's table of ``sova``
+     - passed
    * - R9
      - The trial fitter region lay under the capture row, and the
        kernel store's pins could not face the fitter.
@@ -167,6 +167,6 @@ Second review
        effect at the next pass.
      - ``commands`` and ``capture`` (commit 532d3fb); the late change's
        scale, copied when a pass is accepted, by the late change's
-       ``workload`` and ``commands`` runs (sova_eco sign-off bench, run
-       release-3)
-     - «C4_STATE»
+       ``workload`` and ``commands`` runs (the RTL sign-off of
+       ``sova_eco``, commit 189c71f: bench, coverage and mutants pass)
+     - passed

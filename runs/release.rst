@@ -167,7 +167,7 @@ with a copy of the configuration that names those files:
      - FAIL: 58 pins over the 0.32 ns slew limit at SS (worst
        ``_45507_/B`` at 0.3653 ns), 62 at FF
    * - drc
-     - «NOECO_DRC»
+     - PASS
 
 So the detailed route needs the closing ECO for slew only, which
 ``repair_design`` mends with 4 buffers, and not for hold. The closing ECO
@@ -176,4 +176,39 @@ now repairs hold without a margin.
 release-3
 ---------
 
-«RELEASE3»
+The clone at commit 5b4db6f, with the closing ECO's hold margin at 0 and
+the route's check on tiles. The closing ECO: before, setup +17.8 ps at
+SS and hold +1.1 ps at FF; 4 slew buffers, no hold buffer, 7 nets
+changed; route rounds of 11, 14 and 8 nets with 8, 2 and 0 violations.
+
+::
+
+    SIGNOFF FAIL sova (not signed off): 25 passed; failed: slack, clocks; open: electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+slack and clocks failed only on pending rows with nothing left to cover.
+Routing (0 router violations) and DRC passed, so the incremental route
+with its checks left nothing for sign-off to find. Figures: setup
++18.2 ps at SS (TT +148.8, FF +202.3; shift +1,823 ps), hold +1.8 ps at
+FF (+21.7 at SS, +11.1 at TT), power 64.41 mW, static drop 1.65%
+(11.6 mV), clock latency 334 ps, skew 87 ps, port skew 45 ps, clock
+slew 44 ps at TT, 88,568 placed cells, 11,156 um2 of cells, wire
+521,510 um, bench 39,005 cycles a pass, lines 99.90%, branches 99.32%,
+mutants 93.3%. The routed floorplan check passed (SLVT 0.16%).
+
+The open item was the slew of ``net2081``, the net of the placement
+buffer ``place2081`` (``BUFx10_ASAP7_75t_SL``) with 130 loads: 58 of
+them at up to 0.365 ns at SS against 0.32 (62 at FF), as in noeco-1.
+The closing ECO's ``repair_design`` found 4 slew violations and not this
+one, because it judges a net by its driver's slew, and the far loads are
+slowed by the wire's resistance. On the placement's estimate the same
+pin reads 111 ps, so no earlier repair could see it either. The closing
+ECO now reads the slew violators from the extracted timing and splits
+each such net's loads, at most 32 to a buffer in order of x: on this
+database, 5 buffers for ``net2081`` and 13 changed nets in all.
+
+The late change's route on this database: round 1 routed 557 nets in
+965 s with 32 router violations, and the check found 130 more that touch
+them; round 2 took 179 nets. The run was stopped there, since the slew
+fix changes the frozen database that the late change starts from.
+

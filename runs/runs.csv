@@ -35,3 +35,7 @@ signoff-3,8,sign-off,87873,81833,11096,-0.0128,,0.0040,,43015,signoff_third.rst
 selftest-9,8,own checks,,,,,,,,every check failed on its bad input,own_checks.rst
 signoff-quick,8,sign-off (part),,,,-0.0191,,-0.0070,,,signoff_second.rst
 ci-release,8,CI,,,,,,,,,ci_time.rst
+release-1,8,sign-off,88530,82026,11153,0.0120,,-0.0059,,28,release.rst
+release-2,8,closing ECO,88561,,11155,0.0178,,0.0011,,38,release.rst
+noeco-1,8,sign-off (part),,,,,,,,0,release.rst
+release-3,8,sign-off,88568,82026,11156,0.0182,,0.0018,,0,release.rst
