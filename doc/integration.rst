@@ -306,19 +306,30 @@ inverted.
      - ``sova`` flops
      - ``sova`` output
      - ``sova_eco`` flops
-   * - 0 to 3
-     - 1,112 each
-     - as shifted in
-     - *[final run]*
-   * - 4 to 7
-     - 1,111 each
+     - ``sova_eco`` output
+   * - 0 to 2
+     - 1,149 each
      - inverted
-     - *[final run]*
+     - 1,149 each
+     - inverted
+   * - 3
+     - 1,149
+     - inverted
+     - 1,151
+     - inverted
+   * - 4 to 7
+     - 1,148 each
+     - as shifted in
+     - 1,148 each
+     - as shifted in
 
 The lengths of ``sova`` come from the scan stitch report
-(``build/flow/4_scan_chains.txt``), 8,892 flops in all. The ECO adds two
-spare flip-flops to an existing chain, so the chain that takes them is
-two flops longer in ``sova_eco``.
+(``build/flow/4_scan_chains.txt``), 9,188 flops in all. The late change
+adds its two ``extrinsic_scale`` flip-flops to chain 3, after the nearest
+soft-output flip-flops on the same clock leaf, and writes the new report
+to ``build/eco/flow/patch/7_1_scan_chains.txt`` (run release-3). The scan
+shift simulation flushes every chain of ``sova`` through the routed
+netlist (run release-1).
 
 What was not checked
 --------------------

@@ -375,7 +375,7 @@ every other routed net held as it is, before fill. The router does not
 see corner spacing between a new wire and a held one, so after each
 round of that route the router's own checker runs on the tiles around
 the new wires, and the nets of any violation that it finds are routed
-again, in up to three rounds. Every repair reads the constraints after
+again, in up to five rounds. Every repair reads the constraints after
 the parasitics, since the port budgets' reference register is chosen
 when the constraints are read.
 

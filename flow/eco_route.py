@@ -23,7 +23,7 @@ from openroad import Design, Tech
 #
 #   eco_route.py SOURCE TARGET REPORTS [ROUND VIOLATIONS ECO_NETS]
 #   eco_route.py --check DATABASE ECO_NETS REPORT
-ROUNDS = int(os.environ.get("ECO_ROUTE_ROUNDS", "3"))
+ROUNDS = int(os.environ.get("ECO_ROUTE_ROUNDS", "5"))
 THREADS = os.environ["THREADS"]
 VIOLATION = re.compile(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)")
 
