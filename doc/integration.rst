@@ -10,11 +10,10 @@ The block comes as two designs with the same outline, pins and macro
 placement. ``sova`` is the frozen design. ``sova_eco`` adds the
 extrinsic scale of the specification's Late change section as an ECO on
 the frozen layout, and is the one to integrate once it is signed off.
-Neither design is signed off yet, and the open misses stand in
-``signoff/pending``. Figures below come from run views-sova (the views of
-``build/flow/6_final.odb``, runs/views.rst) and run signoff-2
-(runs/signoff_second.rst). A figure still to come from the final runs is
-marked *[final run]*.
+Figures below come from run views-release (the views of ``sova``'s
+database of run release-5, runs/release.rst) and from the sign-off runs
+named beside them. A figure of ``sova_eco`` that no run has given yet is
+marked *[not run]*.
 
 Hand-off views
 --------------
@@ -127,18 +126,18 @@ and ``max_clock_tree_path`` on ``clk``. Your tree must reach the block's
      - FF (ps)
      - source
    * - ``sova``
-     - 310.1 to 414.4
-     - 234.0 to 310.8
-     - 186.7 to 251.4
-     - views-sova, ``sova_CORNER.lib``
+     - 273.2 to 381.9
+     - 208.4 to 295.9
+     - 172.1 to 252.0
+     - views-release, ``sova_CORNER.lib``
    * - ``sova_eco``
-     - *[final run]*
-     - *[final run]*
-     - *[final run]*
+     - *[not run]*
+     - *[not run]*
+     - *[not run]*
      - views of the ECO database
 
-In signoff-2 the mean clock arrival at the registers was 354 ps at SS,
-with 63.4 ps of skew.
+In release-3 the mean clock arrival at the registers was 334 ps at SS,
+with 87 ps of skew.
 
 Constraints by mode
 -------------------
@@ -146,7 +145,7 @@ Constraints by mode
 Port delays count from the mean clock arrival at the block's registers,
 so the budgets below hold whatever insertion delay the block's tree has.
 The written SDC names the register clock pin nearest that mean
-(``u_acs/metric_diff[135]$_SDFF_PP0_/CLK`` in views-sova) as the
+(``u_branch/tail_pair[225]$_SDFF_PP0_/CLK`` in views-release) as the
 reference pin of every port delay. The block is timed with every input
 driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF, with
 35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation
@@ -217,11 +216,10 @@ registered.
 
 The time that each model leaves to the chip, read back in a top of one
 instance at zero outside delay with an ideal clock at ``clk`` (setup
-slack at SS, views-sova, ``read_model_SS.txt``): 1,031.3 ps on ``smp_``,
-994.2 ps on the soft outputs, 762.9 ps on ``so_ready``, 863.8 ps on
-``cmd_valid`` and ``cmd_data``, 823.9 ps on ``sts_ready`` and 850.8 ps on
-``rst_n``. The other corners are in runs/views.rst. For ``sova_eco`` they
-are *[final run]*.
+slack at SS, views-release, ``read_model_SS.txt``): 1,029.6 ps on
+``smp_``, 962.1 ps on the soft outputs, 863.4 ps on ``so_ready``, 881.6 ps
+on ``cmd_valid`` and ``cmd_data``, 881.7 ps on ``sts_ready`` and 884.4 ps
+on ``rst_n``. For ``sova_eco`` they are *[not run]*.
 
 For flat timing, read ``sova.v`` for each instance, each corner's SPEF
 with ``read_spef -path`` and the instance's name, and the block's SDC of
@@ -242,16 +240,16 @@ an estimate whose worst path ends on an SRAM.
      - func hold FF
      - shift setup SS
      - shift hold FF
-   * - ``sova`` (views-sova)
-     - -19.1 ps
-     - -7.0 ps (e)
-     - +1,740.4 ps
-     - -7.0 ps (e)
+   * - ``sova`` (views-release)
+     - +18.2 ps
+     - +1.8 ps
+     - +1,823.3 ps
+     - +1.8 ps
    * - ``sova_eco``
-     - *[final run]*
-     - *[final run]*
-     - *[final run]*
-     - *[final run]*
+     - *[not run]*
+     - *[not run]*
+     - *[not run]*
+     - *[not run]*
 
 Power
 -----
@@ -275,14 +273,14 @@ analysed again with them.
    :header-rows: 1
 
    * - figure
-     - ``sova`` (signoff-2)
+     - ``sova`` (release-3)
      - ``sova_eco``
    * - power at the sustained workload, TT
      - 64.4 mW
-     - *[final run]*
+     - *[not run]*
    * - static drop in the block, worst rail
-     - 1.75% (12.2 mV)
-     - *[final run]*
+     - 1.65% (11.6 mV)
+     - *[not run]*
 
 The limit of 3% applies to the block alone, from the M9 feed points to
 the cells. The drop of the chip's own grid from the bumps to those points
@@ -334,8 +332,8 @@ netlist (run release-1).
 What was not checked
 --------------------
 
-- Neither design is signed off, and the views of ``sova_eco`` have not
-  been built, since its database does not exist yet.
+- The views of ``sova_eco`` are built by ``make views-sova_eco``, and
+  were not built in the release runs.
 - The abstract has not been used by a chip-level placer or router, and it
   carries no antenna values, so antenna rules on nets that cross the
   block's edge are not checked by a router that reads only the abstract.

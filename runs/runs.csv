@@ -39,3 +39,5 @@ release-1,8,sign-off,88530,82026,11153,0.0120,,-0.0059,,28,release.rst
 release-2,8,closing ECO,88561,,11155,0.0178,,0.0011,,38,release.rst
 noeco-1,8,sign-off (part),,,,,,,,0,release.rst
 release-3,8,sign-off,88568,82026,11156,0.0182,,0.0018,,0,release.rst
+release-4,8,closing ECO,,,,,,,,1 after 3 rounds; stopped,release.rst
+views-release,8,views,88588,,,0.0182,,0.0018,,,release.rst
