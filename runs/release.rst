@@ -212,3 +212,21 @@ The late change's route on this database: round 1 routed 557 nets in
 them; round 2 took 179 nets. The run was stopped there, since the slew
 fix changes the frozen database that the late change starts from.
 
+
+release-4
+---------
+
+The clone at commit 9531533, with the slew split. The closing ECO: the
+same figures before repair as release-3; 4 slew buffers, and
+``net2081``'s 130 loads split over 5 buffers; 13 nets changed. Its route
+left 8, 7 and 1 violations after rounds 1 to 3 (all corner spacing
+against held nets, found by the check), so the stage wrote a database
+with one violation left. The run was stopped before sign-off, and the
+closing ECO's route now runs up to five rounds.
+
+release-5
+---------
+
+The clone at commit 2513f91. The closing ECO's route: 8, 7, 1, 6 and 0
+violations after rounds 1 to 5, the fifth round routing the one net
+left. «RELEASE5»
