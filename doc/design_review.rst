@@ -33,7 +33,7 @@ First review
        error is saturated to 8 bits before the square.
      - ``workload`` bit-exact (commit 532d3fb); the loop was the
        worst path at -12.8 ps in signoff-3; sign-off setup at SS with
-       extracted parasitics and 5% OCV: +18.2 ps (run release-3)
+       extracted parasitics and 5% OCV: +18.2 ps (run release-5)
      - passed
    * - R2
      - With ``scan_en`` = 1 by case analysis in ``shift``, OpenSTA
@@ -43,7 +43,7 @@ First review
      - ``scan_en`` is 0 by case analysis only in ``func``, and free in
        ``shift`` and in the flow's constraints.
      - sign-off's slack in ``shift`` with ``scan_en`` free passes at every
-       corner (setup +1,823 ps at SS, run release-3), and the scan shift
+       corner (setup +1,823 ps at SS, run release-5), and the scan shift
        simulation flushes all eight chains of the routed netlist (run
        release-1)
      - passed
@@ -55,7 +55,7 @@ First review
        minimum reset length counts to the last unit's copy (3 edges).
      - four-state run and ``reset_min``; sign-off's gate-level
        simulation, which starts every register at random, passes the
-       bench's runs on the final netlist (gatesim, run release-3)
+       bench's runs on the final netlist (gatesim, run release-5)
      - passed
    * - R4
      - A capture command waited behind a stalled drain while the front

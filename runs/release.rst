@@ -229,4 +229,32 @@ release-5
 
 The clone at commit 2513f91. The closing ECO's route: 8, 7, 1, 6 and 0
 violations after rounds 1 to 5, the fifth round routing the one net
-left. «RELEASE5»
+left. The closing ECO's repair was that of release-4.
+
+::
+
+    SIGNOFF PASS sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (report.json): setup +18.2 ps at SS (TT +196.6, FF +250.2;
+shift +1,823 ps at SS), hold +1.8 ps at FF (+21.7 at SS, +11.1 at TT),
+electrical passed at every corner, 0 router violations, 0 DRC markers
+beyond the stock blocks' rules, LVS passed, power 64.40 mW, static drop
+1.65% (11.6 mV), clock latency 334 ps, skew 87 ps, port skew 45 ps,
+clock slew 44 ps at TT, 88,573 placed cells, 11,157 um2 of cells, 50.1%
+final utilization, wire 521,525 um, 50,537 timed endpoints, bench 39,005
+cycles a pass, lines 99.90%, branches 99.32%, mutants 93.3%, control
+mutants 90%. The run took 1,850 s on 7 cores beside the late change's
+flow.
+
+The views of this database (run views-release, ``make views-sova`` with
+its stamps in a folder of their own so as not to race the running make)
+were read back in fresh sessions: every interface timed, the netlist,
+SPEF and SDC of both modes equal to the layout's slack (func setup
++18.2 ps at SS, hold +1.8 ps at FF), no warning on the views.
+
+The late change's flow on this database: patch as in release-1 (98
+changed endpoints, 380 cells added, 284 removed, 553 nets changed, 0
+frozen cells moved, of 88,573), repair before: setup +18.3 ps at SS,
+hold +1.1 ps at FF, no change; route round 1: 557 nets in 990 s, 28
+router violations and 122 more found by the check; round 2: 174 nets.
+

@@ -1,14 +1,14 @@
 name,figure,value
 sova,bench_pass_cycles,39005
-sova,cell_area_um2,11156
+sova,cell_area_um2,11156.9
 sova,core_area_um2,65059.3
 sova,die_area_um2,65645.1
 sova,excepted_endpoints,0
 sova,exceptions,1
-sova,hold_slack_ns,0.001761
+sova,hold_slack_ns,0.001764
 sova,period_ns,1.176
-sova,power_mw,64.4097
-sova,setup_slack_ns,0.018225
+sova,power_mw,64.4046
+sova,setup_slack_ns,0.0182
 sova,synth_cells,89893
 sova,timed_endpoints,50537
-sova,wire_length_um,521510
+sova,wire_length_um,521525

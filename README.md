@@ -14,7 +14,7 @@ of 1, 3/4 or 1/2 on the soft outputs) as an ECO on the frozen layout.
 ![sova after detailed routing](doc/images/sova_final.png)
 
 The picture is the routed and filled `sova` without its power grid (run
-release-3): the capture row along the north edge, the kernel store
+release-5): the capture row along the north edge, the kernel store
 beside it with the fitter placed east of and below it, the soft-output
 row in the south-east, the trellis core on the south edge, and the PLL
 keep-out (purple) in the south-west corner, where no signal wire runs.
@@ -23,41 +23,42 @@ keep-out (purple) in the south-west corner, where no signal wire runs.
 
 | target (block implementation specification) | `sova` | run |
 |---|---|---|
-| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | +18.2 ps at SS (TT +148.8, FF +202.3) | release-3 |
-| hold at SS and FF with 8 ps | +1.8 ps at FF, +21.7 ps at SS | release-3 |
-| scan shift at 100 MHz, at most eight chains | setup +1,823 ps at SS; 8 chains, the longest 1,149 flops, flushed in simulation | release-3, release-1 (`tests/scan_shift`) |
-| pass within 39,200 cycles, one trellis step a cycle | 39,005 cycles (`bench_pass_cycles`) | release-3 |
-| about 50,000 cells, 8 to 16 states | 88,568 placed cells at 8 states (89,893 synthesized) | release-3 |
-| 52% starting utilization, 2:1 outline | 52.13% at the floorplan, 362.340 x 181.170 um (goals pass) | release-3, `check_floorplan.py` |
+| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | +18.2 ps at SS (TT +196.6, FF +250.2) | release-5 |
+| hold at SS and FF with 8 ps | +1.8 ps at FF, +21.7 ps at SS | release-5 |
+| scan shift at 100 MHz, at most eight chains | setup +1,823 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | release-5, release-1 (`tests/scan_shift`) |
+| pass within 39,200 cycles, one trellis step a cycle | 39,005 cycles (`bench_pass_cycles`) | release-5 |
+| about 50,000 cells, 8 to 16 states | 88,573 placed cells at 8 states (89,893 synthesized) | release-5 |
+| 52% starting utilization, 2:1 outline | 52.13% at the floorplan, 362.340 x 181.170 um (goals pass) | release-5, `check_floorplan.py` in release-3 |
 | PLL keep-out 20% x 30% with 3 um halo, no cells, no M1 to M7 | clean on the routed database; only M8, M9 and their vias cross it | `check_floorplan.py --routed`, release-3 |
 | pins: samples west, soft outputs east, packets north | as placed | `check_floorplan.py --routed`, release-3 |
 | SLVT at most 25% of cells | 0.16% | `check_floorplan.py --routed`, release-3 |
-| signals on M1 to M7 | routed on M2 to M7: 0 router violations, routing, DRC and LVS pass | release-3 |
-| slew 0.32 ns | missed: 58 loads of one net at up to 0.365 ns | release-3 |
-| static IR drop 3% per rail, 3 mW per 256x128 SRAM, 2 mW for 64x256 | 1.65% (11.6 mV) at 64.4 mW; each SRAM at its figure | release-3, `check_sram_power.py` in release-1 |
-| clock | latency 334 ps, skew 87 ps, port skew 45 ps, slew 44 ps at TT | release-3 |
-| GDS, LEF, timing model, netlist, constraints | written from the routed database, each corner in its own session | views-sova on the signoff-2 database (runs/views.rst) |
+| signals on M1 to M7 | routed on M2 to M7: 0 router violations; routing, DRC and LVS pass | release-5 |
+| slew 0.32 ns, capacitance | electrical passes at every corner | release-5 |
+| static IR drop 3% per rail, 3 mW per 256x128 SRAM, 2 mW for 64x256 | 1.65% (11.6 mV) at 64.4 mW; each SRAM at its figure | release-5, `check_sram_power.py` in release-1 |
+| clock | latency 334 ps, skew 87 ps, port skew 45 ps, slew 44 ps at TT | release-5 |
+| coverage and mutants | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% | release-5 |
+| GDS, LEF, timing model, netlist, constraints | written from the release-5 database, each corner in its own session, read back equal to the layout | views-release |
 
-The design is not signed off yet. Run release-3 (runs/release.rst), a
-whole `make signoff` in a clone beside the checkout at commit 5b4db6f,
-ended `sova` in SIGNOFF FAIL with every check passed but electrical,
-where 58 loads of one placement buffer's net of 130 loads miss the slew
-limit at up to 0.365 ns, and with the signoff-2 pending rows that no
-longer failed. The closing ECO now splits such nets; run release-4, on
-commit 9531533, is the run with that fix and the late change.
+`sova` is signed off: run release-5, a whole `make signoff` in a clone
+beside the checkout at commit 2513f91 (runs/release.rst), ended
+
+    SIGNOFF PASS sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the pending list empty. The same run builds and signs off the late
+change, `sova_eco`; its figures are in runs/release.rst as far as the run
+has reached.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the bit-exact reference model and its
 vectors, the full RTL at 8 states, the self-checking testbench (twelve
 runs), the four-state reset check, the constraints by mode, the flow from
-synthesis to GDS with the incremental closing ECO, its own checks and
-the scan shift simulation, the late change's RTL and bench patches,
-netlist patch and flow, and the hand-off view scripts of both designs.
+synthesis to GDS with the incremental closing ECO, the sign-off of `sova`
+(release-5), its hand-off views (views-release), the late change's RTL
+and bench patches, netlist patch and flow.
 
-Open: the slew miss of release-3, whose fix runs in release-4; the
-sign-off of the late change, `sova_eco`, whose first whole run is
-release-4; and the views of both release databases.
+Open: the sign-off of `sova_eco` and its views (runs/release.rst says how
+far release-5 reached), and release 1.0, which waits for it.
 
 ## RTL freeze
 
