@@ -45,8 +45,7 @@ beside the checkout at commit 2513f91 (runs/release.rst), ended
     SIGNOFF PASS sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 with the pending list empty. The same run builds and signs off the late
-change, `sova_eco`; its figures are in runs/release.rst as far as the run
-has reached.
+change, `sova_eco`, which is not signed off (below).
 
 ## What is closed and what is open
 
@@ -57,8 +56,17 @@ synthesis to GDS with the incremental closing ECO, the sign-off of `sova`
 (release-5), its hand-off views (views-release), the late change's RTL
 and bench patches, netlist patch and flow.
 
-Open: the sign-off of `sova_eco` and its views (runs/release.rst says how
-far release-5 reached), and release 1.0, which waits for it.
+Open: the late change, `sova_eco`. Its RTL sign-off passes (bench with
+the scale at every code, coverage, mutants; commit 189c71f), and its
+netlist patch on the frozen routed database passes (98 changed
+endpoints, 380 cells added, 284 removed, no frozen cell moved, patched
+cones proved equal; release-5). Its incremental route does not yet
+converge: the router does not see corner spacing between a new wire and
+a held one, and of the 557 nets that the patch leaves open, rounds 1 and
+2 left 150 and 87 such violations (release-5). Its layout sign-off, its
+views and release 1.0 wait for that route. The weaknesses listed in
+runs/release.rst stand too: the patch's unchanged endpoints rest on
+4,096 random patterns, and the design has no spare cells.
 
 ## RTL freeze
 
