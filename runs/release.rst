@@ -258,3 +258,27 @@ frozen cells moved, of 88,573), repair before: setup +18.3 ps at SS,
 hold +1.1 ps at FF, no change; route round 1: 557 nets in 990 s, 28
 router violations and 122 more found by the check; round 2: 174 nets.
 
+
+Open items and weaknesses
+-------------------------
+
+- The incremental route converges slowly where many nets are open: the
+  router does not see corner spacing between a new wire and a held net's
+  wire, so each round's new wires make new misses that only the check
+  finds. The closing ECO (13 nets) needed five rounds; the late change
+  (557 nets) left 150 and 87 violations after rounds 1 and 2 of
+  release-5. A remedy to try is to route, in the first round, the open
+  nets together with the held nets that lie next to them, so that the
+  router checks corner spacing between them.
+- The late change's netlist patch takes an endpoint whose cone only has
+  another structure as unchanged on 4,096 random patterns, not by proof;
+  sign-off's equivalence check of the whole netlist is what proves it.
+- The design has no spare cells; the patch places new cells in free
+  sites next to the cells they connect to.
+- The closing ECO's hold repair has no margin, since sign-off of the
+  detailed route alone passed hold; ``sova`` signs off at +1.8 ps of hold
+  at FF.
+- The view read-back and the own layout checks ran on release-5's
+  database only for ``sova``; the self-test of the own checks (each on a
+  bad input) last passed whole on release-1's placement, with the macro
+  placement case shown failing by hand on that database.
