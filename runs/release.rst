@@ -278,7 +278,10 @@ Open items and weaknesses
 - The closing ECO's hold repair has no margin, since sign-off of the
   detailed route alone passed hold; ``sova`` signs off at +1.8 ps of hold
   at FF.
-- The view read-back and the own layout checks ran on release-5's
-  database only for ``sova``; the self-test of the own checks (each on a
-  bad input) last passed whole on release-1's placement, with the macro
-  placement case shown failing by hand on that database.
+- The view read-back ran on release-5's database for ``sova`` only. The
+  self-test of the own layout checks (``scripts/selftest_checks.sh`` on
+  release-5's placement and clock tree) ended ``every check failed on its
+  bad input``, the macro placement check with one soft-output macro moved
+  by a row among them.
+- The late change's route after round 3 of release-5 still had 77
+  violations.
