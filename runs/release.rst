@@ -256,7 +256,8 @@ The late change's flow on this database: patch as in release-1 (98
 changed endpoints, 380 cells added, 284 removed, 553 nets changed, 0
 frozen cells moved, of 88,573), repair before: setup +18.3 ps at SS,
 hold +1.1 ps at FF, no change; route round 1: 557 nets in 990 s, 28
-router violations and 122 more found by the check; round 2: 174 nets.
+router violations and 122 more found by the check; rounds 2 to 5 left
+87, 77, 74 and 81.
 
 
 Open items and weaknesses
@@ -283,5 +284,7 @@ Open items and weaknesses
   release-5's placement and clock tree) ended ``every check failed on its
   bad input``, the macro placement check with one soft-output macro moved
   by a row among them.
-- The late change's route after round 3 of release-5 still had 77
-  violations.
+- The late change's route in release-5 left 150, 87, 77, 74 and 81
+  violations after rounds 1 to 5, and the stage wrote its database with
+  81 left (``VIOLATIONS LEFT: 81 after 5 rounds``), which sign-off's
+  routing and DRC checks then judge.

@@ -62,8 +62,8 @@ netlist patch on the frozen routed database passes (98 changed
 endpoints, 380 cells added, 284 removed, no frozen cell moved, patched
 cones proved equal; release-5). Its incremental route does not yet
 converge: the router does not see corner spacing between a new wire and
-a held one, and of the 557 nets that the patch leaves open, rounds 1 and
-2 left 150 and 87 such violations (release-5). Its layout sign-off, its
+a held one, and of the 557 nets that the patch leaves open, rounds 1 to 5
+left 150, 87, 77, 74 and 81 such violations (release-5). Its layout sign-off, its
 views and release 1.0 wait for that route. The weaknesses listed in
 runs/release.rst stand too: the patch's unchanged endpoints rest on
 4,096 random patterns, and the design has no spare cells.
