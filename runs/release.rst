@@ -246,6 +246,13 @@ cycles a pass, lines 99.90%, branches 99.32%, mutants 93.3%, control
 mutants 90%. The run took 1,850 s on 7 cores beside the late change's
 flow.
 
+The own scripts that ``make signoff`` runs after it all passed on this
+database: the routed floorplan check (SLVT 0.16%), the clock check, the
+SRAM power check, the scan shift simulation (``SCAN_SHIFT PASS`` in
+783 s; on a copy with chain 2 broken it failed as it must, ``chain 2
+returns the pattern after 1148 cycles``) and the four-state run
+(``FOUR_STATE PASS``).
+
 The views of this database (run views-release, ``make views-sova`` with
 its stamps in a folder of their own so as not to race the running make)
 were read back in fresh sessions: every interface timed, the netlist,

@@ -25,16 +25,16 @@ keep-out (purple) in the south-west corner, where no signal wire runs.
 |---|---|---|
 | clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | +18.2 ps at SS (TT +196.6, FF +250.2) | release-5 |
 | hold at SS and FF with 8 ps | +1.8 ps at FF, +21.7 ps at SS | release-5 |
-| scan shift at 100 MHz, at most eight chains | setup +1,823 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | release-5, release-1 (`tests/scan_shift`) |
+| scan shift at 100 MHz, at most eight chains | setup +1,823 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | release-5, with `tests/scan_shift` |
 | pass within 39,200 cycles, one trellis step a cycle | 39,005 cycles (`bench_pass_cycles`) | release-5 |
 | about 50,000 cells, 8 to 16 states | 88,573 placed cells at 8 states (89,893 synthesized) | release-5 |
-| 52% starting utilization, 2:1 outline | 52.13% at the floorplan, 362.340 x 181.170 um (goals pass) | release-5, `check_floorplan.py` in release-3 |
-| PLL keep-out 20% x 30% with 3 um halo, no cells, no M1 to M7 | clean on the routed database; only M8, M9 and their vias cross it | `check_floorplan.py --routed`, release-3 |
-| pins: samples west, soft outputs east, packets north | as placed | `check_floorplan.py --routed`, release-3 |
-| SLVT at most 25% of cells | 0.16% | `check_floorplan.py --routed`, release-3 |
+| 52% starting utilization, 2:1 outline | 52.13% at the floorplan, 362.340 x 181.170 um (goals pass) | release-5, with `check_floorplan.py` |
+| PLL keep-out 20% x 30% with 3 um halo, no cells, no M1 to M7 | clean on the routed database; only M8, M9 and their vias cross it | `check_floorplan.py --routed`, release-5 |
+| pins: samples west, soft outputs east, packets north | as placed | `check_floorplan.py --routed`, release-5 |
+| SLVT at most 25% of cells | 0.16% | `check_floorplan.py --routed`, release-5 |
 | signals on M1 to M7 | routed on M2 to M7: 0 router violations; routing, DRC and LVS pass | release-5 |
 | slew 0.32 ns, capacitance | electrical passes at every corner | release-5 |
-| static IR drop 3% per rail, 3 mW per 256x128 SRAM, 2 mW for 64x256 | 1.65% (11.6 mV) at 64.4 mW; each SRAM at its figure | release-5, `check_sram_power.py` in release-1 |
+| static IR drop 3% per rail, 3 mW per 256x128 SRAM, 2 mW for 64x256 | 1.65% (11.6 mV) at 64.4 mW; each SRAM at its figure | release-5, with `check_sram_power.py` |
 | clock | latency 334 ps, skew 87 ps, port skew 45 ps, slew 44 ps at TT | release-5 |
 | coverage and mutants | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% | release-5 |
 | GDS, LEF, timing model, netlist, constraints | written from the release-5 database, each corner in its own session, read back equal to the layout | views-release |
@@ -44,7 +44,10 @@ beside the checkout at commit 2513f91 (runs/release.rst), ended
 
     SIGNOFF PASS sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with the pending list empty. The same run builds and signs off the late
+with the pending list empty, and every own script passed on its
+database: the routed floorplan check, the clock check, the SRAM power
+check, the scan shift simulation through all eight chains (and its
+failure on a broken chain), and the four-state run. The same run builds and signs off the late
 change, `sova_eco`, which is not signed off (below).
 
 ## What is closed and what is open
