@@ -295,3 +295,18 @@ Open items and weaknesses
   violations after rounds 1 to 5, and the stage wrote its database with
   81 left (``VIOLATIONS LEFT: 81 after 5 rounds``), which sign-off's
   routing and DRC checks then judge.
+
+Sign-off of ``sova_eco`` in release-5
+-------------------------------------
+
+``signoff run signoff/sova_eco.toml -j 7 --record``, started by the same
+``make signoff`` once the late change's GDS was written (its route with
+81 violations left). Checks that passed: lock, size, structure, bench
+(the late change's twelve runs), crossings, design, equiv (the final
+netlist against the patched RTL's synthesis), coverage, frozen (ports,
+pins, pin order and outline as in the frozen design), grid, placement,
+macros, power, electrical, parasitics, slack (36 of 36 items: setup and
+hold in both modes at every corner), corners, rtl, gatesim, exceptions,
+constrained, clocks, sdc and ir. LVS failed on one short, ``_13143_ to
+the inside of u_softout.extrinsic_scale[0]$_SDFFE_PP0P_``: a wire of the
+late change's route over the inside of a new flip-flop. «ECO_REST»
