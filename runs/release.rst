@@ -309,4 +309,11 @@ macros, power, electrical, parasitics, slack (36 of 36 items: setup and
 hold in both modes at every corner), corners, rtl, gatesim, exceptions,
 constrained, clocks, sdc and ir. LVS failed on one short, ``_13143_ to
 the inside of u_softout.extrinsic_scale[0]$_SDFFE_PP0P_``: a wire of the
-late change's route over the inside of a new flip-flop. «ECO_REST»
+late change's route over the inside of a new flip-flop. Routing failed on 62 markers, all near the soft-output
+logic at x 283 to 290 um, y 51 to 76 um: corner spacing 14 on M2, 24 on
+M3, 8 on M4 and 2 on M5, end-of-line keep-out 6 on M4 and 6 on M5, one
+end-of-line spacing on M4, and the short above, each between a net of
+the late change and a held net, as the route's own check had left them.
+The DRC deck, mutants and goals were still running when this record was
+written, and their results were not read. ``sova_eco`` is therefore not
+signed off.
