@@ -314,6 +314,16 @@ logic at x 283 to 290 um, y 51 to 76 um: corner spacing 14 on M2, 24 on
 M3, 8 on M4 and 2 on M5, end-of-line keep-out 6 on M4 and 6 on M5, one
 end-of-line spacing on M4, and the short above, each between a net of
 the late change and a held net, as the route's own check had left them.
-The DRC deck, mutants and goals were still running when this record was
-written, and their results were not read. ``sova_eco`` is therefore not
-signed off.
+The run ended:
+
+::
+
+    SIGNOFF FAIL sova_eco (not signed off): 26 passed; failed: routing, drc, lvs;
+    not applicable: antenna, rebuilt, levels, faults, record
+
+The DRC deck found 37 markers in the same area (M2.S.6 11, M3.S.6 24,
+M4.S.2 2). Mutants (93.3%) and goals (8 of 8, among them at most 1,771
+moved cells) passed. Figures: cells moved 0, added 380, removed 284,
+resized 0, 970 nets rerouted; setup +17.4 ps at SS, hold +1.8 ps at FF;
+power 65.51 mW; static drop 1.74%; bench 39,005 cycles a pass. The late
+change's own checks did not run within the session.

@@ -68,9 +68,9 @@ converge: the router does not see corner spacing between a new wire and
 a held one, and of the 557 nets that the patch leaves open, rounds 1 to 5
 left 150, 87, 77, 74 and 81 such violations (release-5). Its sign-off in
 release-5 passed every check that was read, frozen, equiv, slack,
-electrical and gatesim among them, but failed routing on 62 markers and
-LVS on one short left by that route; the DRC deck, mutants and goals had
-not ended when the record was written. Its layout sign-off, its
+electrical and gatesim among them, and goals (no frozen cell moved), but failed
+routing (62 markers), DRC (37) and LVS (one short) on that route:
+SIGNOFF FAIL sova_eco. Its layout sign-off, its
 views and release 1.0 wait for that route. The weaknesses listed in
 runs/release.rst stand too: the patch's unchanged endpoints rest on
 4,096 random patterns, and the design has no spare cells.
