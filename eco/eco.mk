@@ -36,11 +36,9 @@ eco-synth: eco-rtl
 # The patch copies the changed cones of the new netlist into the frozen design's
 # routed database before fill, with every frozen cell locked, and removes the wires
 # of the nets that it changes. The patched database is extracted, repaired with
-# every unchanged cell locked (flow/eco_close.tcl), and its open nets are routed
-# with every routed net held (flow/eco_route.py), in up to five rounds since the
-# late change routes some 550 nets (32 router violations after its first round,
-# run release-3). Fill, the final database and the
-# GDS then come from the frozen flow's stages on the ECO's folder. The patch writes
+# every unchanged cell locked (flow/eco_close.tcl), its signal nets are routed
+# again (eco/eco_reroute.tcl), and the frozen flow's closing ECO then runs on it.
+# Fill, the final database and the GDS then come from the frozen flow's stages on the ECO's folder. The patch writes
 # its new scan chain report, changed nets and summary to $(ECO_FLOW_DIR)/patch, and
 # its database reaches the stage's name only when the patch passes.
 ECO_FLOW_DIR := $(ECO_DIR)/flow
@@ -54,10 +52,10 @@ eco_stamp = $(patsubst %,$(ECO_HASH_DIR)/%.md5,$(1))
 eco-patch: eco-synth
 	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_1_patch.odb
 eco-route: eco-synth
-	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_3_route.odb
+	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_4_route.odb
 eco-gds: eco-synth
-	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_3_route.odb
-	@$(MAKE) --no-print-directory gds FLOW_DIR=$(ECO_FLOW_DIR) FINAL_INPUT=7_3_route
+	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_4_route.odb
+	@$(MAKE) --no-print-directory gds FLOW_DIR=$(ECO_FLOW_DIR) FINAL_INPUT=7_4_route
 
 # The ECO's stages are rules of the frozen flow's make only. The make that fills
 # and streams the ECO's folder (FLOW_DIR on it) then takes the routed database
@@ -84,8 +82,36 @@ $(ECO_FLOW_DIR)/7_2_repair.odb: $(ECO_FLOW_DIR)/7_1_patch.odb $(ECO_FLOW_DIR)/7_
 		$(OPENROAD) flow/eco_close.tcl,$(ECO_FLOW_DIR)/7_2_repair.log)
 	@grep -E "^(before|[0-9]+ (register|nets))" $(ECO_FLOW_DIR)/7_2_repair.log
 
-$(ECO_FLOW_DIR)/7_3_route.odb: $(ECO_FLOW_DIR)/7_2_repair.odb $(call eco_stamp,flow/eco_route.py)
-	@echo "late change: route of the open nets"
-	@$(call run,ECO_ROUTE_ROUNDS=5 $(OPENROAD_PYTHON) flow/eco_route.py $< $@ $(ECO_FLOW_DIR)/7_3_route,$(ECO_FLOW_DIR)/7_3_route.log)
-	@grep -E "^(held|routed)|DRT-0199" $(ECO_FLOW_DIR)/7_3_route.log | tail -n 3
+# Signal route of the patched database (eco/eco_reroute.tcl): every signal wire
+# again, from pin access and global route, in sessions of their own, the placement
+# as the repair left it.
+$(ECO_FLOW_DIR)/7_3_1_groute.odb: $(ECO_FLOW_DIR)/7_2_repair.odb $(call eco_stamp,eco/eco_reroute.tcl) \
+		$(HASH_DIR)/route.settings
+	@echo "late change: global route"
+	@$(call run,ECO_REROUTE_STEP=global ECO_REROUTE_INPUT=$< ECO_REROUTE_OUTPUT=$@ \
+		$(OPENROAD) eco/eco_reroute.tcl,$(ECO_FLOW_DIR)/7_3_1_groute.log)
+	@grep -E "^removed|GRT-0096|Final congestion|overflow" $(ECO_FLOW_DIR)/7_3_1_groute.log | tail -n 4
+$(ECO_FLOW_DIR)/7_3_2_droute.odb: $(ECO_FLOW_DIR)/7_3_1_groute.odb $(call eco_stamp,eco/eco_reroute.tcl) \
+		$(HASH_DIR)/droute.settings
+	@echo "late change: detailed route"
+	@$(call run,THREADS=$(ROUTE_THREADS) ECO_REROUTE_STEP=detail ECO_REROUTE_INPUT=$< ECO_REROUTE_OUTPUT=$@ \
+		openroad -no_init -threads $(ROUTE_THREADS) -exit eco/eco_reroute.tcl,$(ECO_FLOW_DIR)/7_3_2_droute.log)
+	@grep -E "DRT-0199" $(ECO_FLOW_DIR)/7_3_2_droute.log | tail -n 1
+
+# The frozen flow's closing ECO on the routed patch: extraction, repair with every
+# unchanged cell locked, and the route of the nets that the repair changed with
+# every other net held, in up to five rounds.
+$(ECO_FLOW_DIR)/7_4_extract.spef: $(ECO_FLOW_DIR)/7_3_2_droute.odb $(call eco_stamp,flow/extract.tcl)
+	@echo "late change: extraction of the routed patch"
+	@$(call run,EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,$(ECO_FLOW_DIR)/7_4_extract.log)
+$(ECO_FLOW_DIR)/7_4_1_repair.odb: $(ECO_FLOW_DIR)/7_3_2_droute.odb $(ECO_FLOW_DIR)/7_4_extract.spef \
+		$(call eco_stamp,flow/eco_close.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) $(HASH_DIR)/eco.settings
+	@echo "late change: closing repair with the frozen cells locked"
+	@$(call run,SRAM_HOLD_MARGIN=0 ECO_INPUT=$< ECO_SPEF=$(ECO_FLOW_DIR)/7_4_extract.spef ECO_OUTPUT=$@ \
+		$(OPENROAD) flow/eco_close.tcl,$(ECO_FLOW_DIR)/7_4_1_repair.log)
+	@grep -E "^(before|[0-9]+ (register|nets))" $(ECO_FLOW_DIR)/7_4_1_repair.log
+$(ECO_FLOW_DIR)/7_4_route.odb: $(ECO_FLOW_DIR)/7_4_1_repair.odb $(call eco_stamp,flow/eco_route.py) $(HASH_DIR)/droute.settings
+	@echo "late change: route of the repaired nets"
+	@$(call run,ECO_ROUTE_ROUNDS=5 $(OPENROAD_PYTHON) flow/eco_route.py $< $@ $(ECO_FLOW_DIR)/7_4_route,$(ECO_FLOW_DIR)/7_4_route.log)
+	@grep -E "^(held|routed|round|VIOLATIONS)|DRT-0199" $(ECO_FLOW_DIR)/7_4_route.log | tail -n 4
 endif
