@@ -37,7 +37,7 @@ eco-synth: eco-rtl
 # routed database before fill, with every frozen cell locked, and removes the wires
 # of the nets that it changes. The patched database is extracted, repaired with
 # every unchanged cell locked (flow/eco_close.tcl), its signal nets are routed
-# again (eco/eco_reroute.tcl), and the frozen flow's closing ECO then runs on it.
+# again (eco/eco_reroute.tcl), then extracted, repaired and routed so once more.
 # Fill, the final database and the GDS then come from the frozen flow's stages on the ECO's folder. The patch writes
 # its new scan chain report, changed nets and summary to $(ECO_FLOW_DIR)/patch, and
 # its database reaches the stage's name only when the patch passes.
@@ -52,10 +52,10 @@ eco_stamp = $(patsubst %,$(ECO_HASH_DIR)/%.md5,$(1))
 eco-patch: eco-synth
 	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_1_patch.odb
 eco-route: eco-synth
-	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_4_route.odb
+	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_5_2_droute.odb
 eco-gds: eco-synth
-	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_4_route.odb
-	@$(MAKE) --no-print-directory gds FLOW_DIR=$(ECO_FLOW_DIR) FINAL_INPUT=7_4_route
+	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_5_2_droute.odb
+	@$(MAKE) --no-print-directory gds FLOW_DIR=$(ECO_FLOW_DIR) FINAL_INPUT=7_5_2_droute
 
 # The ECO's stages are rules of the frozen flow's make only. The make that fills
 # and streams the ECO's folder (FLOW_DIR on it) then takes the routed database
@@ -98,20 +98,37 @@ $(ECO_FLOW_DIR)/7_3_2_droute.odb: $(ECO_FLOW_DIR)/7_3_1_groute.odb $(call eco_st
 		openroad -no_init -threads $(ROUTE_THREADS) -exit eco/eco_reroute.tcl,$(ECO_FLOW_DIR)/7_3_2_droute.log)
 	@grep -E "DRT-0199" $(ECO_FLOW_DIR)/7_3_2_droute.log | tail -n 1
 
-# The frozen flow's closing ECO on the routed patch: extraction, repair with every
-# unchanged cell locked, and the route of the nets that the repair changed with
-# every other net held, in up to five rounds.
+# Closing ECO on the routed patch: extraction, repair with every unchanged cell
+# locked, and the same signal route again. The frozen flow's route of the
+# repaired nets with every other net held left 6, 6, 11, 13 and 13 violations
+# after rounds 1 to 5 for the 16 nets of this repair (run release-6), for the
+# reason that eco/eco_reroute.tcl gives. The repair keeps ECO_LATE_HOLD_MARGIN
+# of hold, since the route that follows it is a new one: the first route of
+# the patch moved hold at FF from +1.1 to -0.5 ps against the repair's
+# estimate (run release-6).
+ECO_LATE_HOLD_MARGIN := 4
+$(eval $(call settings_stamp,eco_late,$(ECO_LATE_HOLD_MARGIN)))
 $(ECO_FLOW_DIR)/7_4_extract.spef: $(ECO_FLOW_DIR)/7_3_2_droute.odb $(call eco_stamp,flow/extract.tcl)
 	@echo "late change: extraction of the routed patch"
 	@$(call run,EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,$(ECO_FLOW_DIR)/7_4_extract.log)
 $(ECO_FLOW_DIR)/7_4_1_repair.odb: $(ECO_FLOW_DIR)/7_3_2_droute.odb $(ECO_FLOW_DIR)/7_4_extract.spef \
-		$(call eco_stamp,flow/eco_close.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) $(HASH_DIR)/eco.settings
+		$(call eco_stamp,flow/eco_close.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) $(HASH_DIR)/eco.settings \
+		$(HASH_DIR)/eco_late.settings
 	@echo "late change: closing repair with the frozen cells locked"
-	@$(call run,SRAM_HOLD_MARGIN=0 ECO_INPUT=$< ECO_SPEF=$(ECO_FLOW_DIR)/7_4_extract.spef ECO_OUTPUT=$@ \
+	@$(call run,SRAM_HOLD_MARGIN=0 ECO_HOLD_MARGIN=$(ECO_LATE_HOLD_MARGIN) ECO_INPUT=$< \
+		ECO_SPEF=$(ECO_FLOW_DIR)/7_4_extract.spef ECO_OUTPUT=$@ \
 		$(OPENROAD) flow/eco_close.tcl,$(ECO_FLOW_DIR)/7_4_1_repair.log)
-	@grep -E "^(before|[0-9]+ (register|nets))" $(ECO_FLOW_DIR)/7_4_1_repair.log
-$(ECO_FLOW_DIR)/7_4_route.odb: $(ECO_FLOW_DIR)/7_4_1_repair.odb $(call eco_stamp,flow/eco_route.py) $(HASH_DIR)/droute.settings
-	@echo "late change: route of the repaired nets"
-	@$(call run,ECO_ROUTE_ROUNDS=5 $(OPENROAD_PYTHON) flow/eco_route.py $< $@ $(ECO_FLOW_DIR)/7_4_route,$(ECO_FLOW_DIR)/7_4_route.log)
-	@grep -E "^(held|routed|round|VIOLATIONS)|DRT-0199" $(ECO_FLOW_DIR)/7_4_route.log | tail -n 4
+	@grep -E "^(before|[0-9]+ (register|nets|buffers))" $(ECO_FLOW_DIR)/7_4_1_repair.log
+$(ECO_FLOW_DIR)/7_5_1_groute.odb: $(ECO_FLOW_DIR)/7_4_1_repair.odb $(call eco_stamp,eco/eco_reroute.tcl) \
+		$(HASH_DIR)/route.settings
+	@echo "late change: global route after the closing repair"
+	@$(call run,ECO_REROUTE_STEP=global ECO_REROUTE_INPUT=$< ECO_REROUTE_OUTPUT=$@ \
+		$(OPENROAD) eco/eco_reroute.tcl,$(ECO_FLOW_DIR)/7_5_1_groute.log)
+	@grep -E "^removed|overflow" $(ECO_FLOW_DIR)/7_5_1_groute.log | tail -n 2
+$(ECO_FLOW_DIR)/7_5_2_droute.odb: $(ECO_FLOW_DIR)/7_5_1_groute.odb $(call eco_stamp,eco/eco_reroute.tcl) \
+		$(HASH_DIR)/droute.settings
+	@echo "late change: detailed route after the closing repair"
+	@$(call run,THREADS=$(ROUTE_THREADS) ECO_REROUTE_STEP=detail ECO_REROUTE_INPUT=$< ECO_REROUTE_OUTPUT=$@ \
+		openroad -no_init -threads $(ROUTE_THREADS) -exit eco/eco_reroute.tcl,$(ECO_FLOW_DIR)/7_5_2_droute.log)
+	@grep -E "DRT-0199" $(ECO_FLOW_DIR)/7_5_2_droute.log | tail -n 1
 endif
