@@ -68,3 +68,38 @@ locked (``7_4_1_repair.odb``), and the held-net route of the few nets that the
 repair changed (``7_4_route.odb``), which converged for 13 nets in release-5.
 The closing guide of the sign-off command gives the same way for an ECO on a
 routed block: all wires destroyed and routed again, slack within 7 ps.
+
+Run release-6
+-------------
+
+The release clone of release-5 (frozen design unchanged, its database and
+stamps kept), brought to commit c91e2eb and then 5ab2203 by git pull;
+``make eco-gds THREADS=8 ROUTE_THREADS=12`` reran the late change from the
+route on, since nothing before it had changed in content.
+
+First signal route of the patched and repaired database (c91e2eb):
+
+- global route: the wires of 90,239 nets and 17 stored access points
+  removed, 90,792 nets routed globally with no overflow on any layer
+  (M2 22.9%, M3 19.1% of capacity), 661,647 um estimated; about five
+  minutes with pin access.
+- detailed route: violations after iterations 0 to 7: 23,750, 2,838,
+  2,054, 83, 12, 11, 11 and 0; 36 min 25 s on 12 threads, 33.7 GB peak.
+- closing repair on its extraction: before, setup +11.7 ps at SS and hold
+  -0.5 ps at FF (``u_packet.set_buffer[8]`` scan input); 4 buffers on 3
+  nets for slew (``wire7704/A`` at 371 ps against 320), one net's loads
+  split, one cell swapped to a faster threshold for setup, one hold
+  buffer; 12 nets changed.
+- the frozen flow's route of those nets with every other net held: 16
+  nets in round 1, then 6, 6, 11, 13 and 13 violations after rounds 1 to
+  5, each between a net of the round and a held net. The run was stopped
+  there.
+
+The closing repair's nets are now routed by a second signal route of the
+whole database, and the repair before it keeps 4 ps of hold at FF
+(``ECO_LATE_HOLD_MARGIN``), since that route moves wires: the first one
+moved the worst hold at FF from +1.1 ps, the estimate of the repair
+before it, to -0.5 ps. With the margin (commit 5ab2203) the closing
+repair read the same figures before it, and made 4 slew buffers, one
+load split, one threshold swap and 3 hold buffers (worst hold +4.1 ps
+after it, ``u_fitter/coeffs[182]`` scan input); 16 nets changed.
