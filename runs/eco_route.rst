@@ -103,3 +103,10 @@ before it, to -0.5 ps. With the margin (commit 5ab2203) the closing
 repair read the same figures before it, and made 4 slew buffers, one
 load split, one threshold swap and 3 hold buffers (worst hold +4.1 ps
 after it, ``u_fitter/coeffs[182]`` scan input); 16 nets changed.
+
+Second signal route (commit 5ab2203): the wires of 90,784 nets and 13,067
+stored access points removed, no overflow on any layer (661,637 um
+estimated); detailed route violations after iterations 0 to 6: 23,527,
+2,974, 1,735, 54, 1, 1 and 0, 29 min 16 s on 12 threads, 33.9 GB peak.
+Fill and GDS followed. ``make signoff`` then ran both levels on this
+database; its result is in the release record.
