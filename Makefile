@@ -246,9 +246,14 @@ ci-flow: place check-floorplan
 
 # Own checks on the routed database and the sign-off power table
 .PHONY: check-routed check-sram-power selftest-checks scan-shift own-checks signoff
+# Each script runs whatever the one before it found, and the target fails after
+# all have run if any failed: run release-6 stopped at the first failure and left
+# the clock and macro checks of the late change unrun.
 check-routed: $(FLOW_DIR)/6_final.odb
-	@$(OPENROAD_PYTHON) scripts/check_floorplan.py --routed $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/6_final.odb
-	@CHECK_DATABASE=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/check_clock.tcl
+	@status=0; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --routed $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/6_final.odb || status=1; \
+	CHECK_DATABASE=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/check_clock.tcl || status=1; \
+	exit $$status
 check-sram-power:
 	@$(PYTHON) scripts/check_sram_power.py build/signoff/sova/power/instances.tsv
 
@@ -268,9 +273,11 @@ own-checks: check-routed check-sram-power scan-shift four-state
 ECO_FINAL := $(ECO_DIR)/flow/6_final.odb
 .PHONY: check-routed-eco check-sram-power-eco scan-shift-eco four-state-eco own-checks-eco
 check-routed-eco: $(ECO_FINAL) $(FLOW_DIR)/6_final.odb
-	@$(OPENROAD_PYTHON) scripts/check_floorplan.py --routed $(FLOW_DIR)/2_floorplan.odb $(ECO_FINAL)
-	@CHECK_DATABASE=$(ECO_FINAL) $(OPENROAD) scripts/check_clock.tcl
-	@$(OPENROAD_PYTHON) scripts/check_macros.py $(FLOW_DIR)/6_final.odb $(ECO_FINAL)
+	@status=0; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --routed $(FLOW_DIR)/2_floorplan.odb $(ECO_FINAL) || status=1; \
+	CHECK_DATABASE=$(ECO_FINAL) $(OPENROAD) scripts/check_clock.tcl || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_macros.py $(FLOW_DIR)/6_final.odb $(ECO_FINAL) || status=1; \
+	exit $$status
 check-sram-power-eco:
 	@$(PYTHON) scripts/check_sram_power.py build/signoff/sova_eco/power/instances.tsv --config signoff/sova_eco.toml
 scan-shift-eco: $(ECO_FINAL)
