@@ -168,5 +168,7 @@ Second review
      - ``commands`` and ``capture`` (commit 532d3fb); the late change's
        scale, copied when a pass is accepted, by the late change's
        ``workload`` and ``commands`` runs (the RTL sign-off of
-       ``sova_eco``, commit 189c71f: bench, coverage and mutants pass)
+       ``sova_eco``, commit 189c71f: bench, coverage and mutants pass),
+       and on the late change's final netlist by sign-off's gate-level
+       simulation (SIGNOFF PASS sova_eco, run release-6)
      - passed

@@ -9,11 +9,11 @@ and reset, and a reset of one leaves the other running.
 The block comes as two designs with the same outline, pins and macro
 placement. ``sova`` is the frozen design. ``sova_eco`` adds the
 extrinsic scale of the specification's Late change section as an ECO on
-the frozen layout, and is the one to integrate once it is signed off.
-Figures below come from run views-release (the views of ``sova``'s
-database of run release-5, runs/release.rst) and from the sign-off runs
-named beside them. A figure of ``sova_eco`` that no run has given yet is
-marked *[not run]*.
+the frozen layout, and is the one to integrate: both are signed off
+(run release-6, runs/release.rst). Figures below come from run
+views-release (the views of ``sova``'s database of run release-5), run
+views-eco (the views of ``sova_eco``'s database of run release-6,
+runs/views.rst) and from the sign-off runs named beside them.
 
 Hand-off views
 --------------
@@ -131,13 +131,18 @@ and ``max_clock_tree_path`` on ``clk``. Your tree must reach the block's
      - 172.1 to 252.0
      - views-release, ``sova_CORNER.lib``
    * - ``sova_eco``
-     - *[not run]*
-     - *[not run]*
-     - *[not run]*
-     - views of the ECO database
+     - 297.5 to 417.8
+     - 221.7 to 325.8
+     - 180.4 to 274.6
+     - views-eco, ``sova_CORNER.lib``
 
-In release-3 the mean clock arrival at the registers was 334 ps at SS,
-with 87 ps of skew.
+The mean clock arrival at the registers at SS was 334 ps with 87 ps of
+skew in ``sova`` (release-5) and 333 ps with 95 ps of skew in
+``sova_eco`` (release-6). The late change routed every signal net again,
+the clock's included: its models' shortest and longest insertion delays
+at SS lie 24 and 36 ps later than the frozen design's, with the mean
+arrival unchanged. A chip built for ``sova``'s models must be timed again
+with ``sova_eco``'s.
 
 Constraints by mode
 -------------------
@@ -145,8 +150,9 @@ Constraints by mode
 Port delays count from the mean clock arrival at the block's registers,
 so the budgets below hold whatever insertion delay the block's tree has.
 The written SDC names the register clock pin nearest that mean
-(``u_branch/tail_pair[225]$_SDFF_PP0_/CLK`` in views-release) as the
-reference pin of every port delay. The block is timed with every input
+(``u_branch/tail_pair[225]$_SDFF_PP0_/CLK`` in views-release,
+``u_branch/error[468]$_SDFF_PP0_/CLK`` in views-eco) as the reference pin
+of every port delay. The block is timed with every input
 driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF, with
 35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation
 (10% on the SRAMs).
@@ -219,7 +225,10 @@ instance at zero outside delay with an ideal clock at ``clk`` (setup
 slack at SS, views-release, ``read_model_SS.txt``): 1,029.6 ps on
 ``smp_``, 962.1 ps on the soft outputs, 863.4 ps on ``so_ready``, 881.6 ps
 on ``cmd_valid`` and ``cmd_data``, 881.7 ps on ``sts_ready`` and 884.4 ps
-on ``rst_n``. For ``sova_eco`` they are *[not run]*.
+on ``rst_n``. For ``sova_eco`` (views-eco): 1,027.4 ps on ``smp_``,
+965.7 ps on the soft outputs, 860.1 ps on ``so_ready``, 877.0 ps on
+``cmd_valid`` and ``cmd_data``, 869.0 ps on ``sts_ready`` and 888.7 ps on
+``rst_n``.
 
 For flat timing, read ``sova.v`` for each instance, each corner's SPEF
 with ``read_spef -path`` and the instance's name, and the block's SDC of
@@ -245,11 +254,11 @@ an estimate whose worst path ends on an SRAM.
      - +1.8 ps
      - +1,823.3 ps
      - +1.8 ps
-   * - ``sova_eco``
-     - *[not run]*
-     - *[not run]*
-     - *[not run]*
-     - *[not run]*
+   * - ``sova_eco`` (views-eco)
+     - +13.2 ps
+     - +4.9 ps
+     - +1,823.1 ps
+     - +4.5 ps
 
 Power
 -----
@@ -273,14 +282,14 @@ analysed again with them.
    :header-rows: 1
 
    * - figure
-     - ``sova`` (release-3)
-     - ``sova_eco``
+     - ``sova`` (release-5)
+     - ``sova_eco`` (release-6)
    * - power at the sustained workload, TT
      - 64.4 mW
-     - *[not run]*
+     - 65.4 mW
    * - static drop in the block, worst rail
      - 1.65% (11.6 mV)
-     - *[not run]*
+     - 1.73% (12.1 mV)
 
 The limit of 3% applies to the block alone, from the M9 feed points to
 the cells. The drop of the chip's own grid from the bumps to those points
@@ -326,14 +335,15 @@ The lengths of ``sova`` come from the scan stitch report
 adds its two ``extrinsic_scale`` flip-flops to chain 3, after the nearest
 soft-output flip-flops on the same clock leaf, and writes the new report
 to ``build/eco/flow/patch/7_1_scan_chains.txt`` (run release-3). The scan
-shift simulation flushes every chain of ``sova`` through the routed
-netlist (run release-1).
+shift simulation flushes every chain of ``sova`` (runs release-1 and
+release-5) and of ``sova_eco`` (run release-6) through the routed
+netlist. The chains of ``sova_eco`` are not balanced to within one flop,
+as the plan asks: chain 3 holds three flops more than chains 4 to 7, so
+a pattern takes 1,151 shift cycles where 1,149 would do.
 
 What was not checked
 --------------------
 
-- The views of ``sova_eco`` are built by ``make views-sova_eco``, and
-  were not built in the release runs.
 - The abstract has not been used by a chip-level placer or router, and it
   carries no antenna values, so antenna rules on nets that cross the
   block's edge are not checked by a router that reads only the abstract.

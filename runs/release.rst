@@ -1,4 +1,4 @@
-Release runs (release-1 to release-3, noeco-1)
+Release runs (release-1 to release-6, noeco-1)
 ===============================================
 
 Each release run is ``make signoff THREADS=8 ROUTE_THREADS=12
@@ -267,34 +267,98 @@ router violations and 122 more found by the check; rounds 2 to 5 left
 87, 77, 74 and 81.
 
 
+release-6
+---------
+
+The clone of release-5, brought to commit 5ab2203 by ``git pull``: the
+frozen design's scripts, sources and settings are unchanged in content
+since release-5, so make rebuilt none of its stages, and the late change
+was rebuilt from its route on. ``make eco-gds`` ran the new route stages
+(runs/eco_route.rst): a signal route of the whole patched database (0
+violations after 8 iterations), the closing repair on its extraction
+(16 nets), a second signal route (0 violations after 7 iterations), fill
+and GDS. Then ``make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_CORES=7
+SIGNOFF_FLAGS=--record`` ran both levels and the own scripts on both:
+
+::
+
+    SIGNOFF PASS sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sova_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``sova``'s figures equal release-5's (setup +18.2 ps at SS, hold +1.8 ps
+at FF, 64.40 mW, 1.65%, 88,573 cells).
+
+``sova_eco`` (report.json): setup +13.2 ps at SS (TT +205.2, FF
++260.5; shift +1,823.1 ps at SS), hold +4.5 ps at FF (+21.1 at SS, +11.4
+at TT), electrical passed at every corner, 0 router violations, routing
+passed, 0 DRC markers beyond the stock blocks' rules, LVS passed, power
+65.44 mW, static drop 1.73% (12.1 mV), clock latency 333 ps, skew 95 ps,
+port skew 52 ps, clock slew 43.7 ps at TT, 88,677 placed cells, 11,168
+um2 of cells, 50.1% utilization, wire 523,570 um; frozen (ports, pins,
+pin order, outline) passed, cells moved 0, added 388, removed 284,
+resized 0, 59,780 nets rerouted; goals 8 of 8 (at most 1,771 moved
+cells among them); bench 39,005 cycles a pass, lines 99.90%, branches
+99.32%, mutants 93.3%, control mutants 90%; equiv, gatesim and rtl
+passed. The run took 1,839 s on 7 cores beside ``sova``'s. The DRC deck,
+as the command runs it on a die of this size, checked 141 of the die's
+703 windows of 10 um, for both levels.
+
+The own scripts that ``make signoff`` runs: on ``sova`` every one passed
+again (floorplan and scan, clock, SRAM power, ``SCAN_SHIFT PASS`` and
+its broken-chain case failing as it must, ``FOUR_STATE PASS``). On
+``sova_eco``: the SRAM power check passed, the scan shift simulation
+through all eight chains passed (``SCAN_SHIFT PASS`` in 977 s, chains of
+1,149, 1,149, 1,149, 1,151 and four of 1,148), the four-state run on the
+patched RTL passed, and the routed floorplan check failed one item::
+
+    chain lengths [1149, 1149, 1149, 1151, 1148, 1148, 1148, 1148]
+    FAIL  chains balanced within one flop
+
+The late change's patch joins its two ``extrinsic_scale`` flip-flops to
+chain 3, after the nearest soft-output flip-flops on the same clock leaf
+(runs release-1 and release-3 chose so); the plan asks for balanced
+chains, which the check holds to within one flop. The miss stands: the
+patch would have to join them to two of the shortest chains, and the
+late change's layout be built and signed off again. The recipe stopped at
+that failure, so the clock and macro checks of ``sova_eco`` did not run
+there, and ``make signoff`` ended with ``Error 1``. The recipe now runs
+every script and fails after them (commit b79b04c); ``make
+check-routed-eco`` at that commit on the same database (run
+release-6-checks) failed the same item and passed the rest: the clock
+check (registers 311.1 to 412.2 ps at SS, 193.7 to 276.1 ps at FF; the
+SRAMs' arrivals inside their window at both corners) and the macro check
+(all 15 macros with the frozen master, location, orientation and status).
+
+The views of ``sova_eco`` (run views-eco, runs/views.rst) were written
+and read back from this database beside the own scripts.
+
 Open items and weaknesses
 -------------------------
 
-- The incremental route converges slowly where many nets are open: the
-  router does not see corner spacing between a new wire and a held net's
-  wire, so each round's new wires make new misses that only the check
-  finds. The closing ECO (13 nets) needed five rounds; the late change
-  (557 nets) left 150 and 87 violations after rounds 1 and 2 of
-  release-5. A remedy to try is to route, in the first round, the open
-  nets together with the held nets that lie next to them, so that the
-  router checks corner spacing between them.
+- The scan chains of ``sova_eco`` are balanced to within three flops, not
+  one (release-6, above).
+- The late change's layout routes every signal net of the block again
+  (runs/eco_route.rst): the incremental route with every other net held
+  did not converge for the 557 nets of the patch, nor for the 16 nets of
+  its closing repair, since the router does not judge corner spacing and
+  end-of-line rules against held nets. No frozen cell moved, but the
+  wires differ from the frozen design's on 59,780 nets, and the clock's
+  insertion delays in the models moved by 24 to 36 ps at SS. The frozen
+  design's own closing ECO still uses the held-net route (13 nets, 0
+  violations after five rounds in release-5).
 - The late change's netlist patch takes an endpoint whose cone only has
   another structure as unchanged on 4,096 random patterns, not by proof;
   sign-off's equivalence check of the whole netlist is what proves it.
 - The design has no spare cells; the patch places new cells in free
   sites next to the cells they connect to.
-- The closing ECO's hold repair has no margin, since sign-off of the
-  detailed route alone passed hold; ``sova`` signs off at +1.8 ps of hold
-  at FF.
-- The view read-back ran on release-5's database for ``sova`` only. The
-  self-test of the own layout checks (``scripts/selftest_checks.sh`` on
-  release-5's placement and clock tree) ended ``every check failed on its
-  bad input``, the macro placement check with one soft-output macro moved
+- Hold margin at FF: 1.8 ps on ``sova`` (its closing ECO repairs hold with
+  no margin) and 4.5 ps on ``sova_eco``.
+- The DRC deck ran on 141 of the 703 windows of each design in the
+  sign-off runs, as the command samples a die of this size.
+- The self-test of the own layout checks (``scripts/selftest_checks.sh``)
+  ran on release-5's placement and clock tree: every check failed on its
+  bad input, the macro placement check with one soft-output macro moved
   by a row among them.
-- The late change's route in release-5 left 150, 87, 77, 74 and 81
-  violations after rounds 1 to 5, and the stage wrote its database with
-  81 left (``VIOLATIONS LEFT: 81 after 5 rounds``), which sign-off's
-  routing and DRC checks then judge.
 
 Sign-off of ``sova_eco`` in release-5
 -------------------------------------

@@ -42,3 +42,6 @@ release-3,8,sign-off,88568,82026,11156,0.0182,,0.0018,,0,release.rst
 release-4,8,closing ECO,,,,,,,,1 after 3 rounds; stopped,release.rst
 views-release,8,views,88588,,,0.0182,,0.0018,,,release.rst
 release-5,8,sign-off,88573,82026,11157,0.0182,,0.0018,,0,release.rst
+release-6,8,sign-off,88573,82026,11157,0.0182,,0.0018,,0,release.rst
+release-6 sova_eco,8,sign-off,88677,81970,11168,0.0132,,0.0045,0,0,release.rst
+views-eco,8,views,88692,,,0.0132,,0.0045,,,views.rst

@@ -284,6 +284,53 @@ commands above name it. Both were run again with the final read-back
 script, with the same results. A read-back whose slack differs from the
 layout's was not tried on a bad input.
 
+Late change (views-eco)
+-----------------------
+
+Run views-eco is ``make views-sova_eco FLOW_DIR=/var/cache/sova-views/flow
+THREADS=4`` in the release clone at commit 5ab2203, on the late change's
+``build/eco/flow/6_final.odb`` and ``6_final.gds`` of run release-6, while
+that clone's ``make signoff`` ran its own scripts; ``FLOW_DIR`` put the
+view scripts' stamps in a folder of their own so as not to race that
+make. Every target passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - size
+     - result
+   * - ``sova.gds``
+     - 174,487,964 bytes
+     - top cell ``sova``, 362.340 x 181.170 um, inside the abstract;
+       1,945,510 instances of 149 cells, 15 SRAMs
+   * - ``sova.lef``
+     - 33,211 bytes
+     - 187 signal pins on the same sides as ``sova``'s, ``VDD`` and
+       ``VSS``, PLL keep-out opened on M1 to M7 and the implant layers
+   * - ``sova.v``
+     - 13,177,183 bytes
+     - 88,692 instances, linked with no warning, without the 30
+       physical-only masters
+   * - ``sova_SS.spef``, ``sova_TT.spef``, ``sova_FF.spef``
+     - 153,172,933 bytes each
+     - 90,800 nets; 4 unannotated drivers, none of them loaded
+   * - ``sova_SS.lib``, ``sova_TT.lib``, ``sova_FF.lib``
+     - 173,929, 173,757 and 173,477 bytes
+     - 189 pins, every signal pin with an arc; clock insertion 297.5 to
+       417.8 ps at SS, 221.7 to 325.8 at TT, 180.4 to 274.6 at FF
+   * - ``sova_func.sdc``, ``sova_shift.sdc``
+     - 76,366 and 76,511 bytes
+     - port delays from ``u_branch/error[468]$_SDFF_PP0_/CLK``
+
+Read back, the netlist, SPEF and SDC gave the layout session's slack:
+func setup +13.2 ps at SS and hold +4.9 ps at FF, shift setup +1,823.1 ps
+at SS and hold +4.5 ps at FF (TT: func +206.0 and +12.1 ps), with no
+warning on a view. The models in a top of one instance at SS left
+1,027.4 ps on the samples, 965.7 ps on the soft outputs, 860.1 ps on
+``so_ready``, 877.0 ps on the commands, 869.0 ps on ``sts_ready``, 888.7
+ps on ``rst_n``, 1,035.5 ps on ``scan_in`` and 771.6 ps on ``scan_out``.
+
 Earlier runs
 ------------
 
@@ -330,9 +377,6 @@ SS model's arc was 746.3 ps.
 Not run or not checked
 ----------------------
 
-- The views of ``sova_eco``: its database ``build/eco/flow/7_final.odb``
-  does not exist yet, so ``make views-sova_eco`` stops with ``No rule to
-  make target 'build/eco/flow/7_final.gds'``.
 - The abstract in a chip-level placer and router, and the models in a
   chip-level sign-off run. The abstract carries no antenna values.
 - Flat timing of a chip with the block's netlist and SPEF under an

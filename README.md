@@ -18,62 +18,90 @@ release-5): the capture row along the north edge, the kernel store
 beside it with the fitter placed east of and below it, the soft-output
 row in the south-east, the trellis core on the south edge, and the PLL
 keep-out (purple) in the south-west corner, where no signal wire runs.
+`sova_eco` has the same outline, pins and macros, and no frozen cell
+moved (doc/images/sova_eco_final.png, run release-6).
+
+## Status
+
+Release 1.0 (git tag `v1.0`) is the commit that brings this README to
+release-6's results. Run release-6 was one `make signoff THREADS=8
+ROUTE_THREADS=12 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` at commit
+5ab2203 in a clone beside the checkout, whose `build/` began empty at
+commit 7ca87e6 and was brought forward by `git pull`, make redoing each
+stage whose inputs changed in content (runs/release.rst). It ended:
+
+    SIGNOFF PASS sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sova_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Both designs are signed off, with the pending list empty. Of the own
+scripts, every one passed on `sova`. On `sova_eco` the scan shift
+simulation, the four-state run and the SRAM power check passed, and the
+routed floorplan check failed one item: the plan's eight balanced scan
+chains, held by that check to within one flop. The late change puts its
+two new flip-flops on chain 3, next to the soft-output flip-flops on the
+same clock leaf, so chain 3 holds 1,151 flops against 1,148 on chains 4
+to 7 (two more shift cycles a pattern than chains of 1,149). That miss
+stands open; it needs the patch to join the new flops to two of the
+shortest chains, and the late change's layout to be built and signed off
+again.
+The clock check and the macro placement check against the frozen
+database did not run in release-6's `make signoff`, which stopped the
+routed checks at that failure; `make check-routed-eco` ran all three on
+the same database at commit b79b04c, where the clock check (every
+register and SRAM clock pin clocked, SRAM arrivals within their window
+at both corners) and the macro check (all 15 macros with their master,
+location, orientation and status) passed, and the chain item failed
+again. The views of `sova_eco` (run views-eco) were read back equal to
+the layout's slack.
 
 ## Targets and results
 
-| target (block implementation specification) | `sova` | run |
+| target (block implementation specification) | `sova` (release-5 and release-6) | `sova_eco` (release-6) |
 |---|---|---|
-| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | +18.2 ps at SS (TT +196.6, FF +250.2) | release-5 |
-| hold at SS and FF with 8 ps | +1.8 ps at FF, +21.7 ps at SS | release-5 |
-| scan shift at 100 MHz, at most eight chains | setup +1,823 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | release-5, with `tests/scan_shift` |
-| pass within 39,200 cycles, one trellis step a cycle | 39,005 cycles (`bench_pass_cycles`) | release-5 |
-| about 50,000 cells, 8 to 16 states | 88,573 placed cells at 8 states (89,893 synthesized) | release-5 |
-| 52% starting utilization, 2:1 outline | 52.13% at the floorplan, 362.340 x 181.170 um (goals pass) | release-5, with `check_floorplan.py` |
-| PLL keep-out 20% x 30% with 3 um halo, no cells, no M1 to M7 | clean on the routed database; only M8, M9 and their vias cross it | `check_floorplan.py --routed`, release-5 |
-| pins: samples west, soft outputs east, packets north | as placed | `check_floorplan.py --routed`, release-5 |
-| SLVT at most 25% of cells | 0.16% | `check_floorplan.py --routed`, release-5 |
-| signals on M1 to M7 | routed on M2 to M7: 0 router violations; routing, DRC and LVS pass | release-5 |
-| slew 0.32 ns, capacitance | electrical passes at every corner | release-5 |
-| static IR drop 3% per rail, 3 mW per 256x128 SRAM, 2 mW for 64x256 | 1.65% (11.6 mV) at 64.4 mW; each SRAM at its figure | release-5, with `check_sram_power.py` |
-| clock | latency 334 ps, skew 87 ps, port skew 45 ps, slew 44 ps at TT | release-5 |
-| coverage and mutants | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% | release-5 |
-| GDS, LEF, timing model, netlist, constraints | written from the release-5 database, each corner in its own session, read back equal to the layout | views-release |
+| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | +18.2 ps at SS (TT +196.6, FF +250.2) | +13.2 ps at SS (TT +205.2, FF +260.5) |
+| hold at SS and FF with 8 ps | +1.8 ps at FF, +21.7 ps at SS | +4.5 ps at FF, +21.1 ps at SS |
+| scan shift at 100 MHz, at most eight chains | setup +1,823 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | setup +1,823 ps at SS; 8 chains of 1,148 to 1,151 flops, flushed in simulation (977 s) |
+| pass within 39,200 cycles, one trellis step a cycle | 39,005 cycles (`bench_pass_cycles`) | 39,005 cycles at each scale |
+| about 50,000 cells, 8 to 16 states | 88,573 placed cells at 8 states (89,893 synthesized) | 88,677 placed cells (89,718 synthesized) |
+| 52% starting utilization, 2:1 outline | 52.13% at the floorplan, 362.340 x 181.170 um (goals pass) | the same outline (frozen passes) |
+| late change: outline, pins, macros unchanged, at most 2% of frozen cells moved | | frozen passes (ports, pins, pin order, outline); 0 cells moved of 88,573 (goal at most 1,771); 388 added, 284 removed; macros as frozen (`check_macros.py`) |
+| PLL keep-out 20% x 30% with 3 um halo, no cells, no M1 to M7 | clean on the routed database; only M8, M9 and their vias cross it | the same (`check_floorplan.py --routed`) |
+| pins: samples west, soft outputs east, packets north | as placed | as placed |
+| SLVT at most 25% of cells | 0.16% | 0.16% |
+| signals on M1 to M7 | routed on M2 to M7: 0 router violations; routing, DRC and LVS pass | the same |
+| slew 0.32 ns, capacitance | electrical passes at every corner | electrical passes at every corner |
+| static IR drop 3% per rail, 3 mW per 256x128 SRAM, 2 mW for 64x256 | 1.65% (11.6 mV) at 64.4 mW; each SRAM at its figure | 1.73% (12.1 mV) at 65.4 mW; each SRAM at its figure |
+| clock | latency 334 ps, skew 87 ps, port skew 45 ps, slew 44 ps at TT | latency 333 ps, skew 95 ps, port skew 52 ps, slew 44 ps at TT |
+| coverage and mutants | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% (patched RTL) |
+| GDS, LEF, timing model, netlist, constraints | each corner in its own session, read back equal to the layout (views-release) | the same (views-eco) |
 
-`sova` is signed off: run release-5, a whole `make signoff` in a clone
-beside the checkout at commit 2513f91 (runs/release.rst), ended
-
-    SIGNOFF PASS sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-with the pending list empty, and every own script passed on its
-database: the routed floorplan check, the clock check, the SRAM power
-check, the scan shift simulation through all eight chains (and its
-failure on a broken chain), and the four-state run. The same run builds and signs off the late
-change, `sova_eco`, which is not signed off (below).
+Each figure of `sova` is sign-off's in release-5 and again in release-6
+(equal), those of `sova_eco` sign-off's in release-6, except where a
+script or view run is named. Figures that rest on the SRAMs' typical-only
+timing views (paths that touch an SRAM, power and drop) are estimates.
+The DRC deck, as the command runs it on a die of this size, checked 141
+of the 703 windows of 10 um on each design.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the bit-exact reference model and its
 vectors, the full RTL at 8 states, the self-checking testbench (twelve
 runs), the four-state reset check, the constraints by mode, the flow from
-synthesis to GDS with the incremental closing ECO, the sign-off of `sova`
-(release-5), its hand-off views (views-release), the late change's RTL
-and bench patches, netlist patch and flow.
+synthesis to GDS with the incremental closing ECO, the sign-off of `sova`,
+the late change (RTL and bench patches, netlist patch on the frozen
+routed database, a new signal route, closing repair and a second route)
+and its sign-off, and the hand-off views of both designs.
 
-Open: the late change, `sova_eco`. Its RTL sign-off passes (bench with
-the scale at every code, coverage, mutants; commit 189c71f), and its
-netlist patch on the frozen routed database passes (98 changed
-endpoints, 380 cells added, 284 removed, no frozen cell moved, patched
-cones proved equal; release-5). Its incremental route does not yet
-converge: the router does not see corner spacing between a new wire and
-a held one, and of the 557 nets that the patch leaves open, rounds 1 to 5
-left 150, 87, 77, 74 and 81 such violations (release-5). Its sign-off in
-release-5 passed every check that was read, frozen, equiv, slack,
-electrical and gatesim among them, and goals (no frozen cell moved), but failed
-routing (62 markers), DRC (37) and LVS (one short) on that route:
-SIGNOFF FAIL sova_eco. Its layout sign-off, its
-views and release 1.0 wait for that route. The weaknesses listed in
-runs/release.rst stand too: the patch's unchanged endpoints rest on
-4,096 random patterns, and the design has no spare cells.
+Open: the late change's scan chains are balanced to within three flops,
+not one (above). Weaknesses: the late change routes every signal wire of
+the block again, since the incremental route with every other net held
+did not converge (runs/eco_route.rst: the router does not judge corner
+spacing and end-of-line rules against held nets), so its wires differ
+from the frozen design's everywhere (59,780 nets rerouted), though no
+frozen cell moved; the patch's unchanged endpoints rest on 4,096 random
+patterns (sign-off's equivalence check of the whole netlist proves
+them); the design has no spare cells; and the hold margin at FF is
+1.8 ps on `sova` and 4.5 ps on `sova_eco`.
 
 ## RTL freeze
 
@@ -119,7 +147,7 @@ Outside CI:
 
 | command | what it does |
 |---|---|
-| `make signoff` | builds `sova` from synthesis to GDS, with the closing ECO on the routed database; starts `signoff run signoff/sova.toml` and then the own checks on it; beside that builds the late change (patched RTL and bench, netlist patch on the frozen routed database, repair, incremental route, fill, GDS) and runs `signoff run signoff/sova_eco.toml` and the own checks on it. The own checks: the routed floorplan check (keep-out wires and cells, pin sides, macro orientation, utilization, SLVT share), clock insertion and skew over every register and SRAM clock pin, each SRAM's power from sign-off's table, the scan shift simulation through every chain, the four-state run, and for `sova_eco` the macro placement against the frozen design's |
+| `make signoff` | builds `sova` from synthesis to GDS, with the closing ECO on the routed database; starts `signoff run signoff/sova.toml` and then the own checks on it; beside that builds the late change (patched RTL and bench, netlist patch on the frozen routed database, repair, signal route, closing repair, second signal route, fill, GDS) and runs `signoff run signoff/sova_eco.toml` and the own checks on it. The own checks: the routed floorplan check (keep-out wires and cells, pin sides, macro orientation, utilization, SLVT share), clock insertion and skew over every register and SRAM clock pin, each SRAM's power from sign-off's table, the scan shift simulation through every chain, the four-state run, and for `sova_eco` the macro placement against the frozen design's |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, writing both runs' figures to `runs/signoff.csv` |
 | `make selftest-checks` | shows each of the own layout checks failing on a bad database or table |
 | `make views` | GDS, abstract LEF, Liberty and SPEF at SS, TT and FF (each corner in a session of its own), netlist and SDC of both modes, for both designs, in `build/views/sova` and `build/views/sova_eco`, each read back in fresh sessions |
