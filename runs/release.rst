@@ -332,6 +332,14 @@ SRAMs' arrivals inside their window at both corners) and the macro check
 The views of ``sova_eco`` (run views-eco, runs/views.rst) were written
 and read back from this database beside the own scripts.
 
+Two more draws of the DRC deck's windows on ``sova_eco``'s GDS, since its
+wires were all routed again (run release-6-drc, ``signoff run
+signoff/sova_eco.toml --only drc --seed N -j 7`` with seeds 2 and 3, each
+in a folder of its own): both passed, 141 windows each (822 and 852 s
+side by side), with the stock blocks' rules not judged. The draws may
+share windows, so together with the sign-off run they cover at most 423
+of the 703 windows.
+
 Open items and weaknesses
 -------------------------
 
@@ -354,7 +362,9 @@ Open items and weaknesses
 - Hold margin at FF: 1.8 ps on ``sova`` (its closing ECO repairs hold with
   no margin) and 4.5 ps on ``sova_eco``.
 - The DRC deck ran on 141 of the 703 windows of each design in the
-  sign-off runs, as the command samples a die of this size.
+  sign-off runs, as the command samples a die of this size, and on two
+  more draws of 141 for ``sova_eco`` (release-6-drc); the rest of the die
+  was not checked by the deck.
 - The self-test of the own layout checks (``scripts/selftest_checks.sh``)
   ran on release-5's placement and clock tree: every check failed on its
   bad input, the macro placement check with one soft-output macro moved

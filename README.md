@@ -19,7 +19,9 @@ beside it with the fitter placed east of and below it, the soft-output
 row in the south-east, the trellis core on the south edge, and the PLL
 keep-out (purple) in the south-west corner, where no signal wire runs.
 `sova_eco` has the same outline, pins and macros, and no frozen cell
-moved (doc/images/sova_eco_final.png, run release-6).
+moved (doc/images/sova_eco_final.png, run release-6). Both pictures
+are the `6_final_small.png` that the Makefile's GDS stage writes from the
+final database, committed as generated.
 
 ## Status
 
@@ -80,7 +82,8 @@ Each figure of `sova` is sign-off's in release-5 and again in release-6
 script or view run is named. Figures that rest on the SRAMs' typical-only
 timing views (paths that touch an SRAM, power and drop) are estimates.
 The DRC deck, as the command runs it on a die of this size, checked 141
-of the 703 windows of 10 um on each design.
+of the 703 windows of 10 um on each design; two more draws of 141 on
+`sova_eco` passed too (run release-6-drc).
 
 ## What is closed and what is open
 
