@@ -136,6 +136,15 @@ four-state run, the RTL sign-off (design, bench, coverage, mutants
 passed; mutants 336 s), the floorplan and scan check and the early
 sign-off (placement, exceptions, constrained, sdc passed) all ran.
 
+Run ci-release-6
+----------------
+
+``.ci/run`` on a clean clone of commit f49b092, with an empty ``HOME``
+and only ``PATH`` and ``PYTHON_EXE`` in the environment, after release-6's
+DRC draws had ended and with nothing else running: exit 0 after 603 s.
+The RTL sign-off and the early sign-off ended ``SIGNOFF PARTIAL`` as
+``--only`` and ``--early`` runs do, with no failed check.
+
 Failing case
 ------------
 
