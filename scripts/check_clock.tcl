@@ -45,7 +45,11 @@ foreach net [$block getNets] {
 if {$routed} {
     puts "routed database: extracting parasitics"
     file mkdir build/checks
-    set spef build/checks/[file rootname [file tail $database]].spef
+    # The file is named after the database's whole path: named after its file
+    # alone, the checks of sova and sova_eco, which make signoff runs side by
+    # side, wrote the same build/checks/6_final.spef, and one read it while the
+    # other wrote it (STA-1670, run release-7).
+    set spef build/checks/[string map {/ _ . _} [file rootname $database]].spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
