@@ -1,4 +1,4 @@
-Release runs (release-1 to release-6, noeco-1)
+Release runs (release-1 to release-7, noeco-1)
 ===============================================
 
 Each release run is ``make signoff THREADS=8 ROUTE_THREADS=12
@@ -339,6 +339,42 @@ in a folder of its own): both passed, 141 windows each (822 and 852 s
 side by side), with the stock blocks' rules not judged. The draws may
 share windows, so together with the sign-off run they cover at most 423
 of the 703 windows.
+
+release-7
+---------
+
+The same clone at commit f49b092 (the own checks' recipes run every
+script; records only otherwise): ``make signoff THREADS=8
+ROUTE_THREADS=12 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` rebuilt no
+stage and ran both levels and every own script:
+
+::
+
+    SIGNOFF PASS sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sova_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure equals release-6's for both levels (the 13 recorded figures
+of each in runs/signoff.csv unchanged). Own scripts: on ``sova`` the
+floorplan and scan check, the SRAM power check, ``SCAN_SHIFT PASS`` in
+1,258 s and its broken-chain case (failing as it must, ``chain 2
+returns the pattern after 1148 cycles``) and ``FOUR_STATE PASS``; the
+clock check stopped with::
+
+    [ERROR STA-1670] build/checks/6_final.spef line 3201958, syntax error
+
+since the clock checks of ``sova`` and ``sova_eco`` ran side by side and
+both wrote ``build/checks/6_final.spef``. On ``sova_eco`` the clock and
+macro checks passed, the chain balance item failed as in release-6, and
+the SRAM power check, ``SCAN_SHIFT PASS`` in 1,271 s and ``FOUR_STATE
+PASS`` passed. ``make signoff`` ended with ``Error 1``.
+
+Run release-7-checks: at commit 9361d4a, where the clock check names its
+SPEF after the database's path, ``make check-routed`` on ``sova`` passed
+(floorplan and scan, clock) and ``make check-routed-eco`` passed the
+clock and macro checks and failed the chain balance item again. A first
+attempt ran the two makes side by side and the second stopped on a race
+of their content stamps (``build/flow/hash/flow/synth.tcl.md5``); it was
+run again alone.
 
 Open items and weaknesses
 -------------------------

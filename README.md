@@ -26,39 +26,43 @@ final database, committed as generated.
 ## Status
 
 Release 1.0 (git tag `v1.0`) is the commit that brings this README to
-release-6's results. Run release-6 was one `make signoff THREADS=8
-ROUTE_THREADS=12 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` at commit
-5ab2203 in a clone beside the checkout, whose `build/` began empty at
-commit 7ca87e6 and was brought forward by `git pull`, make redoing each
-stage whose inputs changed in content (runs/release.rst). It ended:
+the results below. The release clone stands beside the checkout; its
+`build/` began empty at commit 7ca87e6 and was brought forward by `git
+pull`, make redoing each stage whose inputs changed in content
+(runs/release.rst). Run release-6 built the late change's layout at
+commit 5ab2203 and signed both levels off; run release-7 was one more
+`make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_CORES=7
+SIGNOFF_FLAGS=--record` at commit f49b092, which rebuilt nothing and ran
+both levels and every own script. Both runs ended, with equal figures:
 
     SIGNOFF PASS sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS sova_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Both designs are signed off, with the pending list empty. Of the own
-scripts, every one passed on `sova`. On `sova_eco` the scan shift
-simulation, the four-state run and the SRAM power check passed, and the
-routed floorplan check failed one item: the plan's eight balanced scan
-chains, held by that check to within one flop. The late change puts its
-two new flip-flops on chain 3, next to the soft-output flip-flops on the
-same clock leaf, so chain 3 holds 1,151 flops against 1,148 on chains 4
-to 7 (two more shift cycles a pattern than chains of 1,149). That miss
-stands open; it needs the patch to join the new flops to two of the
-shortest chains, and the late change's layout to be built and signed off
-again.
-The clock check and the macro placement check against the frozen
-database did not run in release-6's `make signoff`, which stopped the
-routed checks at that failure; `make check-routed-eco` ran all three on
-the same database at commit b79b04c, where the clock check (every
-register and SRAM clock pin clocked, SRAM arrivals within their window
-at both corners) and the macro check (all 15 macros with their master,
-location, orientation and status) passed, and the chain item failed
-again. The views of `sova_eco` (run views-eco) were read back equal to
-the layout's slack.
+Both designs are signed off, with the pending list empty. The own
+scripts in release-7: on `sova` the floorplan and scan check, the SRAM
+power check, the scan shift simulation (and its broken-chain case,
+failing as it must) and the four-state run passed, and the clock check
+failed to read its parasitics (`STA-1670`), because the clock checks of
+both levels, run side by side, wrote the same SPEF file. The check now
+names the file after the database's path (commit 9361d4a), and `make
+check-routed` and `make check-routed-eco` at that commit on the same
+databases (run release-7-checks) passed the clock check on both. On
+`sova_eco` the clock check, the macro placement check against the frozen
+database, the SRAM power check, the scan shift simulation and the
+four-state run passed, and the routed floorplan check failed one item,
+in both runs: the plan's eight balanced scan chains, held by that check
+to within one flop. The late change puts its two new flip-flops on
+chain 3, next to the soft-output flip-flops on the same clock leaf, so
+chain 3 holds 1,151 flops against 1,148 on chains 4 to 7 (two more shift
+cycles a pattern than chains of 1,149). That miss stands open; it needs
+the patch to join the new flops to two of the shortest chains, and the
+late change's layout to be built and signed off again. `make signoff`
+therefore exits with an error. The views of `sova_eco` (run views-eco)
+were read back equal to the layout's slack.
 
 ## Targets and results
 
-| target (block implementation specification) | `sova` (release-5 and release-6) | `sova_eco` (release-6) |
+| target (block implementation specification) | `sova` (release-5 to release-7) | `sova_eco` (release-6 and release-7) |
 |---|---|---|
 | clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | +18.2 ps at SS (TT +196.6, FF +250.2) | +13.2 ps at SS (TT +205.2, FF +260.5) |
 | hold at SS and FF with 8 ps | +1.8 ps at FF, +21.7 ps at SS | +4.5 ps at FF, +21.1 ps at SS |
@@ -77,9 +81,9 @@ the layout's slack.
 | coverage and mutants | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% (patched RTL) |
 | GDS, LEF, timing model, netlist, constraints | each corner in its own session, read back equal to the layout (views-release) | the same (views-eco) |
 
-Each figure of `sova` is sign-off's in release-5 and again in release-6
-(equal), those of `sova_eco` sign-off's in release-6, except where a
-script or view run is named. Figures that rest on the SRAMs' typical-only
+Each figure of `sova` is sign-off's in release-5, release-6 and
+release-7 (equal), those of `sova_eco` sign-off's in release-6 and
+release-7 (equal), except where a script or view run is named. Figures that rest on the SRAMs' typical-only
 timing views (paths that touch an SRAM, power and drop) are estimates.
 The DRC deck, as the command runs it on a die of this size, checked 141
 of the 703 windows of 10 um on each design; two more draws of 141 on
