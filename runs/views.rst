@@ -287,12 +287,12 @@ layout's was not tried on a bad input.
 Late change (views-eco)
 -----------------------
 
-Run views-eco is ``make views-sova_eco FLOW_DIR=/var/cache/sova-views/flow
+Run views-eco is ``make views-sova_eco FLOW_DIR=DIR
 THREADS=4`` in the release clone at commit 5ab2203, on the late change's
 ``build/eco/flow/6_final.odb`` and ``6_final.gds`` of run release-6, while
 that clone's ``make signoff`` ran its own scripts; ``FLOW_DIR`` put the
 view scripts' stamps in a folder of their own so as not to race that
-make. Every target passed.
+make (``DIR`` a scratch folder outside the clone). Every target passed.
 
 .. list-table::
    :header-rows: 1
