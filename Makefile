@@ -88,8 +88,25 @@ YOSYS := yosys
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -threads $(THREADS) -exit
 
+# Memory
+# A detailed route holds about 34 GB at 12 threads (6_2_droute and the late
+# change's 7_3_2 and 7_5_2 in runs release-1 and release-6), and the machine has
+# 47 GB: one beside a sign-off run was ended by the kernel's out-of-memory killer
+# (a clean-checkout run of commit 25f5c91). Each detailed route and each sign-off
+# run therefore holds MEMORY_LOCK while it runs, so that no two of them run side
+# by side; the other jobs are small beside them. Every job that run starts, and
+# each sign-off run and own-check batch, appends its peak resident memory (its
+# whole process tree), its time and its exit status to MEMORY_TABLE
+# (scripts/peak_memory.sh).
+MEMORY_LOCK := build/.memory.lock
+MEMORY_TABLE := build/memory.tsv
+EXCLUSIVE := flock $(MEMORY_LOCK)
+measure = scripts/peak_memory.sh $(1) $(MEMORY_TABLE) --
+
 # Run a tool into a log, and show the log's end when it fails
-run = $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed, see $(2)"; exit 1; }
+# The job's name in MEMORY_TABLE is its log's path under build/.
+run = $(call measure,$(patsubst build/%,%,$(basename $(2)))) env $(1) > $(2) 2>&1 \
+	|| { tail -n 40 $(2); echo "failed, see $(2)"; exit 1; }
 
 # Content stamps
 # A stage reruns when the content of a script, source or setting changes, not
@@ -191,7 +208,7 @@ $(FLOW_DIR)/6_1_groute.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,flow/global_route
 droute: $(FLOW_DIR)/6_2_droute.odb
 $(FLOW_DIR)/6_2_droute.odb: $(FLOW_DIR)/6_1_groute.odb $(call stamp,flow/detail_route.tcl) $(HASH_DIR)/droute.settings
 	@echo "detailed routing"
-	@$(call run,THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl,$(FLOW_DIR)/6_2_droute.log)
+	@$(call run,THREADS=$(ROUTE_THREADS) $(EXCLUSIVE) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl,$(FLOW_DIR)/6_2_droute.log)
 	@grep -E "DRT-0199|Number of violations" $(FLOW_DIR)/6_2_droute.log | tail -n 2
 
 # Closing ECO on the routed database
@@ -290,20 +307,26 @@ own-checks-eco: check-routed-eco check-sram-power-eco scan-shift-eco four-state-
 # Sign-off
 # Both levels with SIGNOFF_CORES each, each followed by the project's own scripts
 # on it. The frozen design's run starts as soon as its GDS is there, and the late
-# change is built beside it, then signed off. A failure of any fails the target,
-# after all have run. SIGNOFF_FLAGS=--record writes each run's figures to
-# runs/signoff.csv.
+# change is built beside it, then signed off. A sign-off run and a detailed route
+# never run side by side (MEMORY_LOCK): the late change's routes wait for the
+# frozen design's sign-off run, and its own checks run beside them. A failure of
+# any fails the target, after all have run. SIGNOFF_FLAGS=--record writes each
+# run's figures to runs/signoff.csv. The peak memory of every job is in
+# MEMORY_TABLE at the end.
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/6_final.gds
 	@mkdir -p build/signoff
 	@status=0; \
-	{ signoff run signoff/sova.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova.log 2>&1; \
+	{ $(EXCLUSIVE) $(call measure,signoff/sova) signoff run signoff/sova.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+		> build/signoff/sova.log 2>&1; \
 	  frozen=$$?; \
-	  $(MAKE) --no-print-directory -k own-checks > build/signoff/sova_own.log 2>&1 || frozen=1; \
+	  $(call measure,own-checks/sova) $(MAKE) --no-print-directory -k own-checks > build/signoff/sova_own.log 2>&1 || frozen=1; \
 	  exit $$frozen; } & frozen=$$!; \
 	if $(MAKE) --no-print-directory eco-gds eco-tb; then \
-		signoff run signoff/sova_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/sova_eco.log 2>&1 || status=1; \
-		$(MAKE) --no-print-directory -k own-checks-eco > build/signoff/sova_eco_own.log 2>&1 || status=1; \
+		$(EXCLUSIVE) $(call measure,signoff/sova_eco) signoff run signoff/sova_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+			> build/signoff/sova_eco.log 2>&1 || status=1; \
+		$(call measure,own-checks/sova_eco) $(MAKE) --no-print-directory -k own-checks-eco \
+			> build/signoff/sova_eco_own.log 2>&1 || status=1; \
 	else \
 		echo "the late change's flow failed, so sova_eco is not signed off" > build/signoff/sova_eco.log; status=1; \
 		: > build/signoff/sova_eco_own.log; \
@@ -313,6 +336,8 @@ signoff: $(FLOW_DIR)/6_final.gds
 		echo "$$level:"; grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)|not signed off" build/signoff/$$level.log; \
 		grep -E "^FAIL|checks passed|checks failed|[0-9]+ failed|(SCAN_SHIFT|FOUR_STATE) (PASS|FAIL)|\*\*\*" build/signoff/$${level}_own.log; \
 	done; \
+	echo "peak memory (MB), seconds and status of each job, $(MEMORY_TABLE):"; \
+	sort -t$$'\t' -k2,2nr $(MEMORY_TABLE) | head -n 12; \
 	exit $$status
 
 # Hand-off views

@@ -95,7 +95,7 @@ $(ECO_FLOW_DIR)/7_3_2_droute.odb: $(ECO_FLOW_DIR)/7_3_1_groute.odb $(call eco_st
 		$(HASH_DIR)/droute.settings
 	@echo "late change: detailed route"
 	@$(call run,THREADS=$(ROUTE_THREADS) ECO_REROUTE_STEP=detail ECO_REROUTE_INPUT=$< ECO_REROUTE_OUTPUT=$@ \
-		openroad -no_init -threads $(ROUTE_THREADS) -exit eco/eco_reroute.tcl,$(ECO_FLOW_DIR)/7_3_2_droute.log)
+		$(EXCLUSIVE) openroad -no_init -threads $(ROUTE_THREADS) -exit eco/eco_reroute.tcl,$(ECO_FLOW_DIR)/7_3_2_droute.log)
 	@grep -E "DRT-0199" $(ECO_FLOW_DIR)/7_3_2_droute.log | tail -n 1
 
 # Closing ECO on the routed patch: extraction, repair with every unchanged cell
@@ -129,6 +129,6 @@ $(ECO_FLOW_DIR)/7_5_2_droute.odb: $(ECO_FLOW_DIR)/7_5_1_groute.odb $(call eco_st
 		$(HASH_DIR)/droute.settings
 	@echo "late change: detailed route after the closing repair"
 	@$(call run,THREADS=$(ROUTE_THREADS) ECO_REROUTE_STEP=detail ECO_REROUTE_INPUT=$< ECO_REROUTE_OUTPUT=$@ \
-		openroad -no_init -threads $(ROUTE_THREADS) -exit eco/eco_reroute.tcl,$(ECO_FLOW_DIR)/7_5_2_droute.log)
+		$(EXCLUSIVE) openroad -no_init -threads $(ROUTE_THREADS) -exit eco/eco_reroute.tcl,$(ECO_FLOW_DIR)/7_5_2_droute.log)
 	@grep -E "DRT-0199" $(ECO_FLOW_DIR)/7_5_2_droute.log | tail -n 1
 endif

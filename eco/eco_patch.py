@@ -816,7 +816,14 @@ for inst in built.values():
             moved_loads += 1
 say(f"moved {moved_loads} leaf loads onto buffered copies of their nets")
 
-# Clock, enable and chain each new register beside a frozen register of its unit
+# Clock, enable and chain each new register
+# Rule: each new register joins one of the chains that are shortest at that
+# moment, so that the chains stay balanced within one flop whatever the frozen
+# chains hold. Of the frozen scan flops on those chains that share the new
+# register's clock in the netlist (the clock port or the same clock gate), the
+# nearest one gives the new register its clock-tree leaf and its place in the
+# chain, right after it. The chains are traced in the database from each scan
+# input, so the rule holds if the frozen chains change.
 # SDFHx1 has only QN, so each new flop adds one inversion to its chain as well as
 # one flop, and the chain's parity still equals its length's.
 chain_report = [line.split() for line in Path(arguments.chains).read_text().splitlines()]
@@ -824,15 +831,15 @@ chain_rows = {int(fields[0]): fields for fields in chain_report if fields and fi
 scan_enable = block.findBTerm("scan_en").getNet()
 
 
-def scan_successor(flop):
-    """The SI or scan-out gate pin that the flop's QN reaches through buffers."""
-    nets = [flop.findITerm("QN").getNet()]
+def net_successor(start, owner):
+    """The SI or scan-out gate pin that a net reaches through buffers."""
+    nets = [start]
     for net in nets:
         known = {item.getId() for item in nets}
         for iterm in net.getITerms():
             inst = iterm.getInst()
             pin = iterm.getMTerm().getName()
-            if not iterm.isInputSignal() or inst.getId() == flop.getId():
+            if not iterm.isInputSignal() or (owner is not None and inst.getId() == owner.getId()):
                 continue
             if inst.getMaster().getName() == SCAN and pin == "SI":
                 return iterm
@@ -845,18 +852,38 @@ def scan_successor(flop):
     return None
 
 
-def chain_of(flop):
-    current = flop
-    for _ in range(len(database_registers) + 1):
-        pin = scan_successor(current)
+def scan_successor(flop):
+    """The SI or scan-out gate pin that the flop's QN reaches through buffers."""
+    return net_successor(flop.findITerm("QN").getNet(), flop)
+
+
+def trace_chains():
+    """Chain of each scan flop, traced from each scan input to its scan output."""
+    membership = {}
+    for index, row in sorted(chain_rows.items()):
+        port = block.findBTerm(row[1])
+        if port is None or port.getNet() is None:
+            fail(f"chain {index}: no net on {row[1]}")
+        pin = net_successor(port.getNet(), None)
+        count = 0
+        while pin is not None and not pin.getInst().getName().startswith("scan_out_gate_"):
+            flop = pin.getInst()
+            if flop.getName() in membership:
+                fail(f"chain {index}: {flop.getName()} is on chain {membership[flop.getName()]} too")
+            membership[flop.getName()] = index
+            count += 1
+            pin = scan_successor(flop)
         if pin is None:
-            return None
-        if pin.getInst().getName().startswith("scan_out_gate_"):
-            return int(pin.getInst().getName().rsplit("_", 1)[1])
-        current = pin.getInst()
-    return None
+            fail(f"chain {index} stops before its scan output, after {count} flops")
+        if int(pin.getInst().getName().rsplit("_", 1)[1]) != index:
+            fail(f"chain {index} ends on {pin.getInst().getName()}")
+        if count != int(row[3]):
+            fail(f"chain {index} holds {count} flops in the database and {row[3]} in {arguments.chains}")
+    return membership
 
 
+chain_membership = trace_chains()
+say("chains traced in the database: " + ", ".join(f"{index}: {row[3]}" for index, row in sorted(chain_rows.items())))
 frozen_clock = {}
 for key, inst in new.registers.items():
     frozen_clock[key] = new.leaf(inst.findITerm("CLK").getNet())
@@ -864,31 +891,38 @@ chain_changes = []
 for key, flop in created_registers.items():
     here = positions[flop.getId()]
     clock = frozen_clock[key]
+    shortest = min(int(row[3]) for row in chain_rows.values())
+    open_chains = {index for index, row in chain_rows.items() if int(row[3]) == shortest}
     candidates = [inst for name, inst in database_registers.items()
                   if name in frozen.registers and inst.getMaster().getName() == SCAN
-                  and unit_of(name) == unit_of(key)
+                  and chain_membership.get(inst.getName()) in open_chains
                   and frozen.leaf(frozen.registers[name].findITerm("CLK").getNet()) == clock]
     if not candidates:
-        fail(f"no frozen register of unit {unit_of(key)} shares the clock {clock} of {key}")
-    neighbour = min(candidates, key=lambda inst: abs(centre(inst)[0] - here[0]) + abs(centre(inst)[1] - here[1]))
+        fail(f"no frozen scan flop on the shortest chains {sorted(open_chains)} shares the clock {clock} of {key}")
+    neighbour = min(candidates, key=lambda inst: (abs(centre(inst)[0] - here[0]) + abs(centre(inst)[1] - here[1]),
+                                                  inst.getName()))
     connect(flop.findITerm("CLK"), neighbour.findITerm("CLK").getNet())
     connect(flop.findITerm("SE"), neighbour.findITerm("SE").getNet())
     successor = scan_successor(neighbour)
     if successor is None:
         fail(f"cannot follow the scan chain from {neighbour.getName()}")
-    chain = chain_of(neighbour)
-    if chain is None or chain not in chain_rows:
-        fail(f"cannot find the chain of {neighbour.getName()}")
+    chain = chain_membership[neighbour.getName()]
     connect(flop.findITerm("SI"), successor.getNet())
     connect(successor, output_net(flop, "QN"))
+    chain_membership[flop.getName()] = chain
     row = chain_rows[chain]
     row[3] = str(int(row[3]) + 1)
     if successor.getInst().getName().startswith("scan_out_gate_"):
         row[6] = flop.getName()
+    distance = (abs(centre(neighbour)[0] - here[0]) + abs(centre(neighbour)[1] - here[1])) / block.getDbUnitsPerMicron()
     positions[flop.getId()] = centre(neighbour)
     chain_changes.append((flop.getName(), neighbour.getName(), chain, int(row[3])))
-    say(f"{flop.getName()}: clock {neighbour.findITerm('CLK').getNet().getName()} from {neighbour.getName()}, "
-        f"chain {chain} after it, now {row[3]} flops")
+    say(f"{flop.getName()}: clock {neighbour.findITerm('CLK').getNet().getName()} from {neighbour.getName()} "
+        f"({distance:.1f} um away), chain {chain} after it (shortest chains {sorted(open_chains)} at {shortest}), "
+        f"now {row[3]} flops")
+for fields in chain_report:
+    if fields and fields[0] == "total":
+        fields[1] = str(sum(int(row[3]) for row in chain_rows.values()))
 
 # Tie the supplies of the new cells to the rails of the frozen cells
 rails = {}
