@@ -314,32 +314,41 @@ inverted.
      - ``sova`` output
      - ``sova_eco`` flops
      - ``sova_eco`` output
-   * - 0 to 2
+   * - 0 to 3
      - 1,149 each
      - inverted
      - 1,149 each
      - inverted
-   * - 3
+   * - 4
+     - 1,148
+     - as shifted in
      - 1,149
      - inverted
-     - 1,151
-     - inverted
-   * - 4 to 7
-     - 1,148 each
+   * - 5
+     - 1,148
      - as shifted in
-     - 1,148 each
+     - 1,148
+     - as shifted in
+   * - 6
+     - 1,148
+     - as shifted in
+     - 1,149
+     - inverted
+   * - 7
+     - 1,148
+     - as shifted in
+     - 1,148
      - as shifted in
 
 The lengths of ``sova`` come from the scan stitch report
 (``build/flow/4_scan_chains.txt``), 9,188 flops in all. The late change
-adds its two ``extrinsic_scale`` flip-flops to chain 3, after the nearest
-soft-output flip-flops on the same clock leaf, and writes the new report
-to ``build/eco/flow/patch/7_1_scan_chains.txt`` (run release-3). The scan
-shift simulation flushes every chain of ``sova`` (runs release-1 and
-release-5) and of ``sova_eco`` (run release-6) through the routed
-netlist. The chains of ``sova_eco`` are not balanced to within one flop,
-as the plan asks: chain 3 holds three flops more than chains 4 to 7, so
-a pattern takes 1,151 shift cycles where 1,149 would do.
+joins each of its two ``extrinsic_scale`` flip-flops to one of the
+shortest chains, after the nearest flip-flop there on the same clock:
+``extrinsic_scale[0]`` to chain 4 and ``extrinsic_scale[1]`` to chain 6,
+9,190 flops in all, written to
+``build/eco/flow/patch/7_1_scan_chains.txt`` (run release-8). The scan
+shift simulation flushes every chain of both designs through the routed
+netlist (run release-8).
 
 What was not checked
 --------------------

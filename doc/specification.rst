@@ -453,10 +453,14 @@ rests on that simulation and not on a proof. For each, the script copies the new
 netlist's cone into the database from the nearest frozen nets that both
 netlists share, creates the new registers (the two ``extrinsic_scale``
 bits) as scan flip-flops, and removes the frozen cells that then drive
-nothing. The new flip-flops take the clock of their nearest frozen
-neighbour of the same unit and the same leaf, and join that neighbour's
-scan chain after it; the new chain lengths are written to a new chain
-report, which the scan shift simulation of the ECO reads.
+nothing. Each new flip-flop joins one of the scan chains that are
+shortest at that moment, so the chains stay balanced to within one flop.
+Of the frozen scan flip-flops on those chains that share its clock in the
+netlist, the nearest gives it its clock-tree leaf and its place in the
+chain, right after that flip-flop. The chains are traced in the database,
+so the rule holds if the frozen chains change. The new chain lengths are
+written to a new chain report, which the scan shift simulation of the
+ECO reads.
 
 The new cells are placed at the mean position of the cells that they
 connect to and legalized with every frozen cell locked, so no frozen cell moves in the

@@ -1,4 +1,4 @@
-Release runs (release-1 to release-7, noeco-1)
+Release runs (release-1 to release-8, noeco-1)
 ===============================================
 
 Each release run is ``make signoff THREADS=8 ROUTE_THREADS=12
@@ -376,11 +376,120 @@ attempt ran the two makes side by side and the second stopped on a race
 of their content stamps (``build/flow/hash/flow/synth.tcl.md5``); it was
 run again alone.
 
+release-8 (release 1.0.1)
+-------------------------
+
+Release 1.0 left two faults in ``make signoff``. The late change's patch
+joined both new ``extrinsic_scale`` flip-flops to chain 3, so the own
+floorplan check failed its chain item, and the make had never built both
+levels from an empty ``build/`` in one piece since the late change began
+routing every signal net. A clean-checkout run of commit 25f5c91 showed
+the second fault: the kernel's out-of-memory killer ended the late
+change's first signal route (``Out of memory: Killed process ...
+(openroad.bin) ... anon-rss:28443172kB``) at 70% of its first iteration,
+while ``sova``'s sign-off ran beside it on 7 cores, and ``sova_eco`` was
+never built.
+
+Fixes (commit 6fad059):
+
+- The patch traces the chains in the database and joins each new flop to
+  one of the chains that are shortest at that moment, after the nearest
+  frozen scan flop there that shares its clock in the netlist, whose
+  tree leaf it takes. On release 1.0's frozen database (run chain-rule,
+  ``eco/eco_patch.py`` by hand into a scratch folder) it chose chain 4
+  for ``extrinsic_scale[0]``, after ``reset_fitter`` 38.6 um away, and
+  chain 6 for ``extrinsic_scale[1]``, after
+  ``u_kernel.u_sram.read_data[62]`` 40.8 um away: 1,149 flops on six
+  chains and 1,148 on two, the patched cones proved equal and no frozen
+  cell moved.
+- A detailed route holds about 34 GB at 12 threads, and its memory follows
+  the route's progress, not its thread count: a probe of the frozen
+  design's route (run mem-threads) read 20.3 GB at 20% of the first
+  iteration on 8 threads, against 21.0 GB on 12 in release-1. Each
+  detailed route and each sign-off run now holds one lock
+  (``build/.memory.lock``), so none of them runs beside another, and
+  every job's peak memory goes to ``build/memory.tsv``
+  (``scripts/peak_memory.sh``).
+
+Run chain-old: the own floorplan check on release 1.0's ``sova_eco``
+(``make check-routed-eco`` at commit 25f5c91 on the release build)
+failed the chain item as it must::
+
+    chain lengths [1149, 1149, 1149, 1151, 1148, 1148, 1148, 1148]
+    FAIL  chains balanced within one flop
+
+Run release-8-frozen: at commit 6fad059, ``make gds`` on release 1.0's
+build rebuilt no stage of the frozen design and printed nothing, since
+no script, source or setting of it changed in content. The late change
+rebuilds from its patch on, because the patch script changed.
+
+Run release-8: ``make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_CORES=7
+SIGNOFF_FLAGS=--record`` on a clean clone of commit 6fad059, standing
+beside the project's checkout, with ``build/`` a link to an empty
+folder. It built both levels from synthesis to GDS, signed both off and
+ran every own script:
+
+::
+
+    SIGNOFF PASS sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sova_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    make exit 0 after 17132 s
+
+``sova`` reproduced release 1.0 exactly: setup +18.2 ps at SS, hold +1.8
+ps at FF, 64.40 mW, static drop 1.65%, 88,573 placed cells, and the same
+routed picture byte for byte. ``sova_eco``: setup +13.2 ps at SS (TT
++201.3, FF +255.2), hold +5.2 ps at FF (+20.9 at SS), 65.44 mW, static
+drop 1.73% (12.1 mV), clock latency 334 ps, skew 95 ps, port skew 52
+ps, 88,682 placed cells, 0 frozen cells moved, 393 added, 284 removed,
+59,812 nets rerouted, routing, DRC (141 of 703 windows) and LVS pass,
+bench 39,005 cycles, mutants 93.3%. The late change's routes ended with
+0 violations after each of its two passes.
+
+Own scripts: on ``sova`` the floorplan and scan check, the clock check,
+the SRAM power check, ``SCAN_SHIFT PASS`` (1,137 s) with the broken-chain
+case failing as it must, and ``FOUR_STATE PASS``. On ``sova_eco`` the
+floorplan and scan check (chains 1,149 on six, 1,148 on two), the clock
+check, the macro placement check against the frozen design, the SRAM
+power check, ``SCAN_SHIFT PASS`` through all eight chains of the new
+netlist and ``FOUR_STATE PASS``.
+
+Peak memory of the largest jobs (``build/memory.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - peak
+     - time
+   * - late change's first detailed route (7_3_2)
+     - 33.7 GB
+     - 3,372 s, 44 min of it waiting for the lock
+   * - late change's second detailed route (7_5_2)
+     - 33.7 GB
+     - 2,321 s
+   * - frozen detailed route (6_2)
+     - 33.4 GB
+     - 2,289 s
+   * - frozen closing ECO route (6_3)
+     - 31.2 GB
+     - 1,269 s
+   * - sign-off of ``sova_eco`` / ``sova``
+     - 22.4 / 22.0 GB
+     - 1,950 / 1,964 s
+   * - own checks of ``sova_eco`` / ``sova``
+     - 3.8 / 3.8 GB
+     - 1,180 / 2,295 s
+   * - every other stage
+     - 3.5 GB or less
+     -
+
+``make signoff`` therefore needs 15 cores, 47 GB and about 4 h 45 min
+from an empty ``build/``. The frozen closing ECO's route, at 31 GB, ran
+alone in its serial flow here but holds no lock at this commit.
+
 Open items and weaknesses
 -------------------------
 
-- The scan chains of ``sova_eco`` are balanced to within three flops, not
-  one (release-6, above).
 - The late change's layout routes every signal net of the block again
   (runs/eco_route.rst): the incremental route with every other net held
   did not converge for the 557 nets of the patch, nor for the 16 nets of

@@ -47,3 +47,5 @@ release-6 sova_eco,8,sign-off,88677,81970,11168,0.0132,,0.0045,0,0,release.rst
 views-eco,8,views,88692,,,0.0132,,0.0045,,,views.rst
 release-7,8,sign-off,88573,82026,11157,0.0182,,0.0018,,0,release.rst
 release-7 sova_eco,8,sign-off,88677,81970,11168,0.0132,,0.0045,0,0,release.rst
+release-8,8,sign-off,88573,82026,11157,0.0182,,0.0018,,0,release.rst
+release-8 sova_eco,8,sign-off,88682,81970,11169,0.0132,,0.0052,0,0,release.rst

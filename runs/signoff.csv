@@ -13,15 +13,15 @@ sova,synth_cells,89893
 sova,timed_endpoints,50537
 sova,wire_length_um,521525
 sova_eco,bench_pass_cycles,39005
-sova_eco,cell_area_um2,11168.4
+sova_eco,cell_area_um2,11169
 sova_eco,core_area_um2,65059.3
 sova_eco,die_area_um2,65645.1
 sova_eco,excepted_endpoints,0
 sova_eco,exceptions,1
-sova_eco,hold_slack_ns,0.0045
+sova_eco,hold_slack_ns,0.005153
 sova_eco,period_ns,1.176
-sova_eco,power_mw,65.4372
-sova_eco,setup_slack_ns,0.013173
+sova_eco,power_mw,65.443
+sova_eco,setup_slack_ns,0.013214
 sova_eco,synth_cells,89718
 sova_eco,timed_endpoints,50547
-sova_eco,wire_length_um,523570
+sova_eco,wire_length_um,523604

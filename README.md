@@ -19,75 +19,49 @@ beside it with the fitter placed east of and below it, the soft-output
 row in the south-east, the trellis core on the south edge, and the PLL
 keep-out (purple) in the south-west corner, where no signal wire runs.
 `sova_eco` has the same outline, pins and macros, and no frozen cell
-moved (doc/images/sova_eco_final.png, run release-6). Both pictures
+moved (doc/images/sova_eco_final.png, run release-8). Both pictures
 are the `6_final_small.png` that the Makefile's GDS stage writes from the
 final database, committed as generated.
 
 ## Status
 
-Release 1.0 (git tag `v1.0`) is the commit that brings this README to
-the results below. The release clone stands beside the checkout; its
-`build/` began empty at commit 7ca87e6 and was brought forward by `git
-pull`, make redoing each stage whose inputs changed in content
-(runs/release.rst). Run release-6 built the late change's layout at
-commit 5ab2203 and signed both levels off; run release-7 was one more
-`make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_CORES=7
-SIGNOFF_FLAGS=--record` at commit f49b092, which rebuilt nothing and ran
-both levels and every own script. Both runs ended, with equal figures:
-
-    SIGNOFF PASS sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS sova_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-Both designs are signed off, with the pending list empty. The own
-scripts in release-7: on `sova` the floorplan and scan check, the SRAM
-power check, the scan shift simulation (and its broken-chain case,
-failing as it must) and the four-state run passed, and the clock check
-failed to read its parasitics (`STA-1670`), because the clock checks of
-both levels, run side by side, wrote the same SPEF file. The check now
-names the file after the database's path (commit 9361d4a), and `make
-check-routed` and `make check-routed-eco` at that commit on the same
-databases (run release-7-checks) passed the clock check on both. On
-`sova_eco` the clock check, the macro placement check against the frozen
-database, the SRAM power check, the scan shift simulation and the
-four-state run passed, and the routed floorplan check failed one item,
-in both runs: the plan's eight balanced scan chains, held by that check
-to within one flop. The late change puts its two new flip-flops on
-chain 3, next to the soft-output flip-flops on the same clock leaf, so
-chain 3 holds 1,151 flops against 1,148 on chains 4 to 7 (two more shift
-cycles a pattern than chains of 1,149). That miss stands open; it needs
-the patch to join the new flops to two of the shortest chains, and the
-late change's layout to be built and signed off again. `make signoff`
-therefore exits with an error. The views of `sova_eco` (run views-eco)
-were read back equal to the layout's slack.
+Release 1.0.1 (doc/releases.rst) is signed off. One `make signoff
+THREADS=8 ROUTE_THREADS=12 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` on a
+clean clone of commit 6fad059, standing beside this checkout with an
+empty `build/`, built both designs from synthesis to GDS and ended
+SIGNOFF PASS on `sova` and on `sova_eco`, with every own script passing
+on both and make exiting 0 (run release-8, runs/release.rst). It took
+4 h 45 min on the machine that `make signoff` needs: 15 cores and 47 GB,
+since a detailed route peaks at 34 GB and runs alone. The pending list
+is empty. The weaknesses listed below stay open.
 
 ## Targets and results
 
-| target (block implementation specification) | `sova` (release-5 to release-7) | `sova_eco` (release-6 and release-7) |
+| target (block implementation specification) | `sova` (release-8) | `sova_eco` (release-8) |
 |---|---|---|
-| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | +18.2 ps at SS (TT +196.6, FF +250.2) | +13.2 ps at SS (TT +205.2, FF +260.5) |
-| hold at SS and FF with 8 ps | +1.8 ps at FF, +21.7 ps at SS | +4.5 ps at FF, +21.1 ps at SS |
-| scan shift at 100 MHz, at most eight chains | setup +1,823 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | setup +1,823 ps at SS; 8 chains of 1,148 to 1,151 flops, flushed in simulation (977 s) |
+| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | +18.2 ps at SS (TT +196.6, FF +250.2) | +13.2 ps at SS (TT +201.3, FF +255.2) |
+| hold at SS and FF with 8 ps | +1.8 ps at FF, +21.7 ps at SS | +5.2 ps at FF, +20.9 ps at SS |
+| scan shift at 100 MHz, at most eight chains | setup +1,823 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | setup +1,823 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation |
 | pass within 39,200 cycles, one trellis step a cycle | 39,005 cycles (`bench_pass_cycles`) | 39,005 cycles at each scale |
-| about 50,000 cells, 8 to 16 states | 88,573 placed cells at 8 states (89,893 synthesized) | 88,677 placed cells (89,718 synthesized) |
+| about 50,000 cells, 8 to 16 states | 88,573 placed cells at 8 states (89,893 synthesized) | 88,682 placed cells (89,718 synthesized) |
 | 52% starting utilization, 2:1 outline | 52.13% at the floorplan, 362.340 x 181.170 um (goals pass) | the same outline (frozen passes) |
-| late change: outline, pins, macros unchanged, at most 2% of frozen cells moved | | frozen passes (ports, pins, pin order, outline); 0 cells moved of 88,573 (goal at most 1,771); 388 added, 284 removed; macros as frozen (`check_macros.py`) |
+| late change: outline, pins, macros unchanged, at most 2% of frozen cells moved | | frozen passes (ports, pins, pin order, outline); 0 cells moved of 88,573 (goal at most 1,771); 393 added, 284 removed; macros as frozen (`check_macros.py`) |
 | PLL keep-out 20% x 30% with 3 um halo, no cells, no M1 to M7 | clean on the routed database; only M8, M9 and their vias cross it | the same (`check_floorplan.py --routed`) |
 | pins: samples west, soft outputs east, packets north | as placed | as placed |
 | SLVT at most 25% of cells | 0.16% | 0.16% |
 | signals on M1 to M7 | routed on M2 to M7: 0 router violations; routing, DRC and LVS pass | the same |
 | slew 0.32 ns, capacitance | electrical passes at every corner | electrical passes at every corner |
 | static IR drop 3% per rail, 3 mW per 256x128 SRAM, 2 mW for 64x256 | 1.65% (11.6 mV) at 64.4 mW; each SRAM at its figure | 1.73% (12.1 mV) at 65.4 mW; each SRAM at its figure |
-| clock | latency 334 ps, skew 87 ps, port skew 45 ps, slew 44 ps at TT | latency 333 ps, skew 95 ps, port skew 52 ps, slew 44 ps at TT |
+| clock | latency 334 ps, skew 87 ps, port skew 45 ps, slew 44 ps at TT | latency 334 ps, skew 95 ps, port skew 52 ps, slew 44 ps at TT |
 | coverage and mutants | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% (patched RTL) |
-| GDS, LEF, timing model, netlist, constraints | each corner in its own session, read back equal to the layout (views-release) | the same (views-eco) |
+| GDS, LEF, timing model, netlist, constraints | each corner in its own session, read back equal to the layout (views-release) | views-eco, of release 1.0's `sova_eco` database; not yet written again for release 1.0.1 |
 
-Each figure of `sova` is sign-off's in release-5, release-6 and
-release-7 (equal), those of `sova_eco` sign-off's in release-6 and
-release-7 (equal), except where a script or view run is named. Figures that rest on the SRAMs' typical-only
+Each figure is sign-off's in release-8, except where a script or view
+run is named; `sova`'s equal those of release-5 to release-7. Figures that rest on the SRAMs' typical-only
 timing views (paths that touch an SRAM, power and drop) are estimates.
 The DRC deck, as the command runs it on a die of this size, checked 141
 of the 703 windows of 10 um on each design; two more draws of 141 on
-`sova_eco` passed too (run release-6-drc).
+`sova_eco`'s release 1.0 database passed too (run release-6-drc).
 
 ## What is closed and what is open
 
@@ -99,8 +73,8 @@ the late change (RTL and bench patches, netlist patch on the frozen
 routed database, a new signal route, closing repair and a second route)
 and its sign-off, and the hand-off views of both designs.
 
-Open: the late change's scan chains are balanced to within three flops,
-not one (above). Weaknesses: the late change routes every signal wire of
+Open: the 950 MHz speed grade is not built into a release yet.
+Weaknesses: the late change routes every signal wire of
 the block again, since the incremental route with every other net held
 did not converge (runs/eco_route.rst: the router does not judge corner
 spacing and end-of-line rules against held nets), so its wires differ
@@ -108,7 +82,7 @@ from the frozen design's everywhere (59,780 nets rerouted), though no
 frozen cell moved; the patch's unchanged endpoints rest on 4,096 random
 patterns (sign-off's equivalence check of the whole netlist proves
 them); the design has no spare cells; and the hold margin at FF is
-1.8 ps on `sova` and 4.5 ps on `sova_eco`.
+1.8 ps on `sova` and 5.2 ps on `sova_eco`.
 
 ## RTL freeze
 
