@@ -4,6 +4,10 @@ SHELL := /bin/bash
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_DIR := build/flow
 HASH_DIR := $(FLOW_DIR)/hash
+# A speed grade runs generated copies of the flow scripts and its own flow
+# constraints (grade/grade.mk).
+FLOW_SCRIPTS ?= flow
+FLOW_CONSTRAINTS ?= constraints/sova_flow.sdc constraints/sova_func.sdc
 THREADS ?= 8
 # Detailed routing may take more threads than the other stages, once nothing runs beside it
 ROUTE_THREADS ?= $(THREADS)
@@ -136,79 +140,79 @@ $(eval $(call settings_stamp,droute,$(DRT_END_ITERATION)))
 $(eval $(call settings_stamp,eco,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(DRT_END_ITERATION)))
 $(eval $(call settings_stamp,finish,$(FINAL_INPUT) $(FILL_CELLS) $(TAP_CELL)))
 
-PLATFORM_SCRIPTS := flow/platform.tcl constraints/sova_flow.sdc constraints/sova_func.sdc
+PLATFORM_SCRIPTS := $(FLOW_SCRIPTS)/platform.tcl $(FLOW_CONSTRAINTS)
 
 .PHONY: synth floorplan pdn place cts groute droute eco final gds ci-flow check-floorplan clean FORCE
 FORCE:
 
 # Synthesis
 synth: $(FLOW_DIR)/1_synth.v
-$(FLOW_DIR)/1_synth.v: $(call stamp,flow/synth.tcl $(RTL_FILES)) $(HASH_DIR)/synth.settings
+$(FLOW_DIR)/1_synth.v: $(call stamp,$(FLOW_SCRIPTS)/synth.tcl $(RTL_FILES)) $(HASH_DIR)/synth.settings
 	@echo "synthesis at NUM_STATES=$(NUM_STATES)"
-	@$(call run,$(YOSYS) -c flow/synth.tcl,$(FLOW_DIR)/1_synth.log)
+	@$(call run,$(YOSYS) -c $(FLOW_SCRIPTS)/synth.tcl,$(FLOW_DIR)/1_synth.log)
 	@cat $(FLOW_DIR)/1_synth_cells.txt
 
 # Floorplan
 floorplan: $(FLOW_DIR)/2_floorplan.odb
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(call stamp,flow/floorplan.tcl $(PLATFORM_SCRIPTS)) \
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(call stamp,$(FLOW_SCRIPTS)/floorplan.tcl $(PLATFORM_SCRIPTS)) \
 		$(HASH_DIR)/floorplan.settings
 	@echo "floorplan"
-	@$(call run,$(OPENROAD) flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
+	@$(call run,$(OPENROAD) $(FLOW_SCRIPTS)/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
 	@grep -E "^(synthesized|outline|PLL|pin channels|trellis|utilization)" $(FLOW_DIR)/2_floorplan.log
 
 # Scan swap and power grid
 pdn: $(FLOW_DIR)/3_pdn.odb
-$(FLOW_DIR)/3_1_scan.odb: $(FLOW_DIR)/2_floorplan.odb $(call stamp,flow/scan_swap.py)
+$(FLOW_DIR)/3_1_scan.odb: $(FLOW_DIR)/2_floorplan.odb $(call stamp,$(FLOW_SCRIPTS)/scan_swap.py)
 	@echo "scan swap"
-	@$(call run,$(OPENROAD_PYTHON) flow/scan_swap.py $< $@,$(FLOW_DIR)/3_1_scan.log)
+	@$(call run,$(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/scan_swap.py $< $@,$(FLOW_DIR)/3_1_scan.log)
 	@grep -E "^(swapping|scan flops)" $(FLOW_DIR)/3_1_scan.log
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_1_scan.odb $(call stamp,flow/pdn.tcl flow/platform.tcl)
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_1_scan.odb $(call stamp,$(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/platform.tcl)
 	@echo "power grid"
-	@$(call run,$(OPENROAD) flow/pdn.tcl,$(FLOW_DIR)/3_pdn.log)
+	@$(call run,$(OPENROAD) $(FLOW_SCRIPTS)/pdn.tcl,$(FLOW_DIR)/3_pdn.log)
 	@grep -E "PSM-0040" $(FLOW_DIR)/3_pdn.log
 
 # Placement, with the chains stitched after global placement
 place: $(FLOW_DIR)/4_place.odb
-$(FLOW_DIR)/4_1_global.odb: $(FLOW_DIR)/3_pdn.odb $(call stamp,flow/global_place.tcl $(PLATFORM_SCRIPTS)) \
+$(FLOW_DIR)/4_1_global.odb: $(FLOW_DIR)/3_pdn.odb $(call stamp,$(FLOW_SCRIPTS)/global_place.tcl $(PLATFORM_SCRIPTS)) \
 		$(HASH_DIR)/place.settings
 	@echo "global placement"
-	@$(call run,$(OPENROAD) flow/global_place.tcl,$(FLOW_DIR)/4_1_global.log)
-$(FLOW_DIR)/4_2_stitch.odb: $(FLOW_DIR)/4_1_global.odb $(call stamp,flow/scan_stitch.py) $(HASH_DIR)/place.settings
+	@$(call run,$(OPENROAD) $(FLOW_SCRIPTS)/global_place.tcl,$(FLOW_DIR)/4_1_global.log)
+$(FLOW_DIR)/4_2_stitch.odb: $(FLOW_DIR)/4_1_global.odb $(call stamp,$(FLOW_SCRIPTS)/scan_stitch.py) $(HASH_DIR)/place.settings
 	@echo "scan stitch"
-	@$(call run,$(OPENROAD_PYTHON) flow/scan_stitch.py $< $@ $(FLOW_DIR)/4_scan_chains.txt,$(FLOW_DIR)/4_2_stitch.log)
+	@$(call run,$(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/scan_stitch.py $< $@ $(FLOW_DIR)/4_scan_chains.txt,$(FLOW_DIR)/4_2_stitch.log)
 	@cat $(FLOW_DIR)/4_scan_chains.txt
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_2_stitch.odb $(call stamp,flow/place.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) \
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_2_stitch.odb $(call stamp,$(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/stage.tcl $(PLATFORM_SCRIPTS)) \
 		$(HASH_DIR)/place.settings
 	@echo "placement repair and legalization"
-	@$(call run,$(OPENROAD) flow/place.tcl,$(FLOW_DIR)/4_place.log)
+	@$(call run,$(OPENROAD) $(FLOW_SCRIPTS)/place.tcl,$(FLOW_DIR)/4_place.log)
 	@cat $(FLOW_DIR)/4_place.summary.txt
 
 # Clock tree, then repair at both corners
 cts: $(FLOW_DIR)/5_cts.odb
-$(FLOW_DIR)/5_1_tree.odb: $(FLOW_DIR)/4_place.odb $(call stamp,flow/cts.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) \
+$(FLOW_DIR)/5_1_tree.odb: $(FLOW_DIR)/4_place.odb $(call stamp,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/stage.tcl $(PLATFORM_SCRIPTS)) \
 		$(HASH_DIR)/cts.settings
 	@echo "clock tree"
-	@$(call run,$(OPENROAD) flow/cts.tcl,$(FLOW_DIR)/5_1_tree.log)
+	@$(call run,$(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl,$(FLOW_DIR)/5_1_tree.log)
 	@grep -E "^(took|before)| on clknet" $(FLOW_DIR)/5_1_tree.log
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_1_tree.odb $(call stamp,flow/cts_repair.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) \
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_1_tree.odb $(call stamp,$(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/stage.tcl $(PLATFORM_SCRIPTS)) \
 		$(HASH_DIR)/cts.settings
 	@echo "repair after the clock tree"
-	@$(call run,$(OPENROAD) flow/cts_repair.tcl,$(FLOW_DIR)/5_cts.log)
+	@$(call run,$(OPENROAD) $(FLOW_SCRIPTS)/cts_repair.tcl,$(FLOW_DIR)/5_cts.log)
 	@cat $(FLOW_DIR)/5_cts.summary.txt
 
 # Global routing and repair
 groute: $(FLOW_DIR)/6_1_groute.odb
-$(FLOW_DIR)/6_1_groute.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,flow/global_route.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) \
+$(FLOW_DIR)/6_1_groute.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,$(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/stage.tcl $(PLATFORM_SCRIPTS)) \
 		$(HASH_DIR)/cts.settings $(HASH_DIR)/route.settings
 	@echo "global routing"
-	@$(call run,$(OPENROAD) flow/global_route.tcl,$(FLOW_DIR)/6_1_groute.log)
+	@$(call run,$(OPENROAD) $(FLOW_SCRIPTS)/global_route.tcl,$(FLOW_DIR)/6_1_groute.log)
 	@cat $(FLOW_DIR)/6_1_groute.summary.txt
 
 # Detailed routing
 droute: $(FLOW_DIR)/6_2_droute.odb
-$(FLOW_DIR)/6_2_droute.odb: $(FLOW_DIR)/6_1_groute.odb $(call stamp,flow/detail_route.tcl) $(HASH_DIR)/droute.settings
+$(FLOW_DIR)/6_2_droute.odb: $(FLOW_DIR)/6_1_groute.odb $(call stamp,$(FLOW_SCRIPTS)/detail_route.tcl) $(HASH_DIR)/droute.settings
 	@echo "detailed routing"
-	@$(call run,THREADS=$(ROUTE_THREADS) $(EXCLUSIVE) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl,$(FLOW_DIR)/6_2_droute.log)
+	@$(call run,THREADS=$(ROUTE_THREADS) $(EXCLUSIVE) openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW_SCRIPTS)/detail_route.tcl,$(FLOW_DIR)/6_2_droute.log)
 	@grep -E "DRT-0199|Number of violations" $(FLOW_DIR)/6_2_droute.log | tail -n 2
 
 # Closing ECO on the routed database
@@ -216,25 +220,25 @@ $(FLOW_DIR)/6_2_droute.odb: $(FLOW_DIR)/6_1_groute.odb $(call stamp,flow/detail_
 # of the changed nets, each in a session of its own. The repair reads the mode's
 # hold uncertainty at the SRAMs, since the extraction is close to sign-off's.
 eco: $(FLOW_DIR)/6_3_eco.odb
-$(FLOW_DIR)/6_3_eco.before.spef: $(FLOW_DIR)/6_2_droute.odb $(call stamp,flow/extract.tcl)
+$(FLOW_DIR)/6_3_eco.before.spef: $(FLOW_DIR)/6_2_droute.odb $(call stamp,$(FLOW_SCRIPTS)/extract.tcl)
 	@echo "extraction of the routed design"
-	@$(call run,EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,$(FLOW_DIR)/6_3_0_extract.log)
+	@$(call run,EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl,$(FLOW_DIR)/6_3_0_extract.log)
 $(FLOW_DIR)/6_3_1_eco.odb: $(FLOW_DIR)/6_2_droute.odb $(FLOW_DIR)/6_3_eco.before.spef \
-		$(call stamp,flow/eco_close.tcl flow/stage.tcl $(PLATFORM_SCRIPTS)) \
+		$(call stamp,$(FLOW_SCRIPTS)/eco_close.tcl $(FLOW_SCRIPTS)/stage.tcl $(PLATFORM_SCRIPTS)) \
 		$(HASH_DIR)/cts.settings $(HASH_DIR)/route.settings $(HASH_DIR)/eco.settings
 	@echo "closing ECO repair"
-	@$(call run,SRAM_HOLD_MARGIN=0 $(OPENROAD) flow/eco_close.tcl,$(FLOW_DIR)/6_3_1_eco.log)
+	@$(call run,SRAM_HOLD_MARGIN=0 $(OPENROAD) $(FLOW_SCRIPTS)/eco_close.tcl,$(FLOW_DIR)/6_3_1_eco.log)
 	@grep -E "^(before|[0-9]+ (register|nets))" $(FLOW_DIR)/6_3_1_eco.log
-$(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_3_1_eco.odb $(call stamp,flow/eco_route.py) $(HASH_DIR)/droute.settings
+$(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_3_1_eco.odb $(call stamp,$(FLOW_SCRIPTS)/eco_route.py) $(HASH_DIR)/droute.settings
 	@echo "closing ECO route"
-	@$(call run,$(OPENROAD_PYTHON) flow/eco_route.py $< $@ $(FLOW_DIR)/6_3_eco,$(FLOW_DIR)/6_3_eco.log)
+	@$(call run,$(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/eco_route.py $< $@ $(FLOW_DIR)/6_3_eco,$(FLOW_DIR)/6_3_eco.log)
 	@grep -E "^(held|routed)|DRT-0199" $(FLOW_DIR)/6_3_eco.log | tail -n 3
 
 # Fill, final database, netlist and DEF
 final: $(FLOW_DIR)/6_final.odb
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_INPUT).odb $(call stamp,flow/finish.tcl) $(HASH_DIR)/finish.settings
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_INPUT).odb $(call stamp,$(FLOW_SCRIPTS)/finish.tcl) $(HASH_DIR)/finish.settings
 	@echo "fill"
-	@$(call run,$(OPENROAD) flow/finish.tcl,$(FLOW_DIR)/6_final.log)
+	@$(call run,$(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl,$(FLOW_DIR)/6_final.log)
 
 # GDS, streamed from the DEF with the platform's layer map and the cells as instances
 # The LEF paths in the layer technology count from the DEF's folder.
@@ -260,6 +264,9 @@ ci-flow: place check-floorplan
 # Late change as an ECO
 -include eco/eco.mk
 -include eco/tb.mk
+
+# 950 MHz speed grade
+-include grade/grade.mk
 
 # Own checks on the routed database and the sign-off power table
 .PHONY: check-routed check-sram-power selftest-checks scan-shift own-checks signoff

@@ -4,8 +4,10 @@ import sys
 import tomllib
 from pathlib import Path
 
-# Each SRAM's total power in the IR analysis
+# Each SRAM's total power in the IR analysis at 850 MHz
+# A speed grade scales it with its clock.
 TARGET_MW = {"fakeram_256x128": 3.0, "fakeram7_64x256": 2.0}
+TARGET_CLOCK_MHZ = 850.0
 COUNT = {"fakeram_256x128": 14, "fakeram7_64x256": 1}
 TOLERANCE = 0.01
 
@@ -49,10 +51,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table", help="power/instances.tsv of a sign-off run")
     parser.add_argument("--config", default="signoff/sova.toml")
+    parser.add_argument("--clock-mhz", type=float, default=TARGET_CLOCK_MHZ)
     arguments = parser.parse_args()
+    scale = arguments.clock_mhz / TARGET_CLOCK_MHZ
 
     # Read the inputs
-    print(f"checking SRAM power in {arguments.table} with macro_mw from {arguments.config}")
+    print(f"checking SRAM power in {arguments.table} with macro_mw from {arguments.config} "
+          f"at {arguments.clock_mhz:g} MHz")
     try:
         added = macro_power(arguments.config)
         rows = read_table(arguments.table)
@@ -75,7 +80,7 @@ def main():
         for name in names:
             liberty = rows[name][1] * 1e3
             total = liberty + added.get(master, 0.0)
-            target = TARGET_MW[master]
+            target = TARGET_MW[master] * scale
             ok = abs(total - target) <= TOLERANCE * target
             failures += not ok
             print(f"{'pass ' if ok else 'FAIL '} {name:44s} {master:16s} {liberty:10.3f} {added.get(master, 0.0):9.3f} "

@@ -1,9 +1,11 @@
 # Scan chain break for the self-test
+import re
 import sys
 
 import odb
 
-SCAN = "SDFHx1_ASAP7_75t_R"
+# A speed grade uses the scan flop in other threshold flavours too
+SCAN = re.compile(r"SDFHx1_ASAP7_75t_(R|L|SL)")
 
 source, target, report_path = sys.argv[1:4]
 chain, position = int(sys.argv[4]), int(sys.argv[5])
@@ -19,7 +21,7 @@ def previous_flop(flop):
         if len(drivers) != 1:
             return None
         inst = drivers[0].getInst()
-        if inst.getMaster().getName() == SCAN:
+        if SCAN.fullmatch(inst.getMaster().getName()):
             return inst
         net = inst.findITerm("A").getNet() if inst.findITerm("A") else None
     return None

@@ -5,7 +5,8 @@ import re
 import sys
 from pathlib import Path
 
-SCAN = "SDFHx1_ASAP7_75t_R"
+# A speed grade uses the scan flop in other threshold flavours too
+SCAN = re.compile(r"SDFHx1_ASAP7_75t_(R|L|SL)")
 CLOCK_GATE = "ICGx1_ASAP7_75t_R"
 DECLARATIONS = {"module", "input", "output", "inout", "wire", "reg", "supply0", "supply1"}
 
@@ -122,7 +123,7 @@ while grown:
 enable |= {left for left, right in assigns.items() if source(right) in enable}
 
 # Check the scan enables of flops and clock gates
-scan_flops = [name for name, (cell, _) in instances.items() if cell == SCAN]
+scan_flops = [name for name, (cell, _) in instances.items() if SCAN.fullmatch(cell)]
 gates = [name for name, (cell, _) in instances.items() if cell == CLOCK_GATE]
 loose = [name for name in scan_flops + gates if source(instances[name][1].get("SE", "")) not in enable]
 print(f"scan_shift: {len(scan_flops)} scan flops and {len(gates)} clock gates, {len(loose)} with SE off scan_en")
@@ -161,7 +162,7 @@ def trace(index):
         seen.add(net)
         name, pin = driver[net]
         cell, pins = instances[name]
-        if cell == SCAN and pin == "QN":
+        if SCAN.fullmatch(cell) and pin == "QN":
             flops.append(name)
             inverting ^= 1
             net = pins.get("SI", "")

@@ -1,0 +1,37 @@
+# 950 MHz speed grade
+#
+# The late change's RTL implemented from synthesis to GDS at a 1052.6 ps clock,
+# in the frozen design's outline, pin placement and macro placement. The frozen
+# flow's stages run in a folder of their own on generated copies of the flow
+# scripts, which read constraints/sova_950_flow.sdc (grade/speed_grade.py). The
+# speed grade's own settings are the make variables below; the frozen defaults
+# stay as they are.
+GRADE := sova_950
+GRADE_DIR := build/$(GRADE)
+GRADE_FLOW_DIR := $(GRADE_DIR)/flow
+GRADE_SCRIPTS := $(GRADE_DIR)/src/flow
+GRADE_PERIOD_PS := 1052.6
+
+# Settings of the speed grade
+# The clock tree is built of SLVT buffers, for less insertion delay and so less
+# on-chip variation between launch and capture (run grade-1: 428 ps at the loop's
+# launch register, 61 ps after its capture register).
+GRADE_FLOW_SETTINGS := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
+	CTS_BUFFERS="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL" CTS_SRAM_BUFFER=BUFx8_ASAP7_75t_SL
+
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_SCRIPTS=$(GRADE_SCRIPTS) \
+	FLOW_CONSTRAINTS="constraints/$(GRADE)_flow.sdc constraints/$(GRADE)_func.sdc" \
+	RTL_FILES="$(ECO_RTL_FILES)" $(GRADE_FLOW_SETTINGS)
+
+.PHONY: grade-scripts grade-synth grade-floorplan grade-pdn grade-place grade-cts grade-groute grade-droute \
+	grade-eco grade-final grade-gds grade-check-floorplan
+grade-scripts:
+	@$(PYTHON) grade/speed_grade.py --name $(GRADE) --period-ps $(GRADE_PERIOD_PS) --check --scripts $(GRADE_SCRIPTS)
+
+# Each stage of the frozen flow, on the speed grade's folder
+grade-synth grade-floorplan grade-pdn grade-place grade-cts grade-groute grade-droute grade-eco grade-final \
+		grade-gds: grade-%: grade-scripts eco-rtl
+	@$(GRADE_MAKE) $*
+
+grade-check-floorplan: grade-place
+	@$(OPENROAD_PYTHON) scripts/check_floorplan.py $(GRADE_FLOW_DIR)/2_floorplan.odb $(GRADE_FLOW_DIR)/4_place.odb
