@@ -231,7 +231,7 @@ $(FLOW_DIR)/6_3_1_eco.odb: $(FLOW_DIR)/6_2_droute.odb $(FLOW_DIR)/6_3_eco.before
 	@grep -E "^(before|[0-9]+ (register|nets))" $(FLOW_DIR)/6_3_1_eco.log
 $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_3_1_eco.odb $(call stamp,$(FLOW_SCRIPTS)/eco_route.py) $(HASH_DIR)/droute.settings
 	@echo "closing ECO route"
-	@$(call run,$(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/eco_route.py $< $@ $(FLOW_DIR)/6_3_eco,$(FLOW_DIR)/6_3_eco.log)
+	@$(call run,$(EXCLUSIVE) $(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/eco_route.py $< $@ $(FLOW_DIR)/6_3_eco,$(FLOW_DIR)/6_3_eco.log)
 	@grep -E "^(held|routed)|DRT-0199" $(FLOW_DIR)/6_3_eco.log | tail -n 3
 
 # Fill, final database, netlist and DEF

@@ -72,5 +72,60 @@ the frozen flow's settings, the clock at 1052.6 ps.
      - setup -43.4 ps at SS, hold +6.0 ps at FF, 94,917 cells, SLVT
        0.56%; 3,264 hold buffers
    * - global route and repair
-     - after routing -64.0 ps; the repair left -23.5 ps on 13
-       endpoints
+     - -64.0 ps after routing; -28.7 ps at SS (TNS -1.29 ns) and hold
+       +8.9 ps at FF after the repair, 95,228 cells, SLVT 1.24%
+
+The clock tree and its repair decided the result. The tree's repair first
+met setup (+4.8 ps in its own estimate) and then inserted 3,264 hold
+buffers with setup misses allowed, as the frozen stage does. Many sat on
+input ports, where one buffer serves every register behind the port, and
+setup fell to -43.4 ps on ``sts_ready`` into the status skid registers
+(two hold buffers, 63 ps, ahead of a buffer with fanout 59). At global
+route the worst paths were the trellis loop and the command inputs:
+
+.. code-block:: text
+
+   u_acs/decision_error[7]   clock 428.4 ps at SS, clock to QN 99.0 ps (SDFHx1 RVT)
+   u_branch/error[61]        clock 367.1 ps at SS (1419.65 - 1052.6)
+   data path 977 ps, CRPR +19.2 ps, setup 26.7 ps            slack -28.71 ps
+   rst_n -> command_word[27]                                 slack -27.64 ps
+
+The loop's launch register was clocked 61 ps after its capture register.
+The tree's latencies spread from 203 to 478 ps at SS.
+
+Attempt 2: SLVT tree and flops, setup repaired after hold (grade-2)
+-------------------------------------------------------------------
+
+Three changes, each aimed at a cause above:
+
+- The clock tree's buffers are SLVT (``CTS_ROOT_BUFFER``,
+  ``CTS_BUFFERS`` and ``CTS_SRAM_BUFFER`` in grade/grade.mk), for less
+  insertion delay and so less on-chip variation on the divergent clock
+  paths.
+- Each scan flop that launches or captures a path within 60 ps of the
+  repair margin at placement takes the SLVT scan flop, which has the
+  same size and pins (grade/hooks/place.tcl): 621 of 9,190.
+- After the tree's hold repair, setup is repaired again, then hold with
+  setup misses barred (grade/hooks/cts_repair.tcl).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - grade-1
+     - grade-2
+   * - placement (ideal clocks)
+     - +11 ps, SLVT 0.22%
+     - +25 ps, SLVT 0.90%
+   * - clock tree latency at SS
+     - 203 to 478 ps
+     - 196 to 425 ps
+   * - clock tree and repair
+     - -43.4 ps at SS, hold +6.0 ps at FF
+     - +12.0 ps at SS, hold +10.0 ps at FF, SLVT 1.49%
+   * - global route, before repair
+     - -64.0 ps
+     - -39.5 ps
+   * - global route and repair
+     - -28.7 ps (TNS -1.29 ns), hold +8.9 ps
+     - -2.6 ps (TNS -5.1 ps), hold +3.3 ps, SLVT 1.69%, 95,053 cells
