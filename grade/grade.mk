@@ -35,3 +35,23 @@ grade-synth grade-floorplan grade-pdn grade-place grade-cts grade-groute grade-d
 
 grade-check-floorplan: grade-place
 	@$(OPENROAD_PYTHON) scripts/check_floorplan.py $(GRADE_FLOW_DIR)/2_floorplan.odb $(GRADE_FLOW_DIR)/4_place.odb
+
+# Own checks on the speed grade
+# The floorplan check reads the frozen floorplan for the outline and its
+# starting utilization, since the speed grade keeps the frozen outline; its own
+# netlist fills 52.78% of it (run grade-1). The macro placement is compared with
+# the frozen design's.
+GRADE_FINAL := $(GRADE_FLOW_DIR)/6_final.odb
+.PHONY: check-routed-950 check-sram-power-950 scan-shift-950 own-checks-950
+check-routed-950: $(FLOW_DIR)/6_final.odb
+	@status=0; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --routed $(FLOW_DIR)/2_floorplan.odb $(GRADE_FINAL) || status=1; \
+	CHECK_DATABASE=$(GRADE_FINAL) CHECK_SDC=constraints/$(GRADE)_func.sdc $(OPENROAD) scripts/check_clock.tcl || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_macros.py $(FLOW_DIR)/6_final.odb $(GRADE_FINAL) || status=1; \
+	exit $$status
+check-sram-power-950:
+	@$(PYTHON) scripts/check_sram_power.py build/signoff/$(GRADE)/power/instances.tsv \
+		--config signoff/$(GRADE).toml --clock-mhz 950
+scan-shift-950:
+	SCAN_SHIFT_OUT=build/scan_shift/$(GRADE) bash tests/scan_shift/run.sh $(GRADE_FINAL)
+own-checks-950: check-routed-950 check-sram-power-950 scan-shift-950 four-state-eco

@@ -64,7 +64,12 @@ if {$routed} {
 
 # Read the functional constraints on the built tree
 set ::clock_tree_built 1
-read_sdc constraints/sova_func.sdc
+# A speed grade names its own functional constraints
+if {[info exists ::env(CHECK_SDC)]} {
+    read_sdc $::env(CHECK_SDC)
+} else {
+    read_sdc constraints/sova_func.sdc
+}
 set_propagated_clock [all_clocks]
 set_cmd_units -time ps
 
