@@ -312,34 +312,58 @@ four-state-eco: eco-rtl
 own-checks-eco: check-routed-eco check-sram-power-eco scan-shift-eco four-state-eco
 
 # Sign-off
-# Both levels with SIGNOFF_CORES each, each followed by the project's own scripts
-# on it. The frozen design's run starts as soon as its GDS is there, and the late
-# change is built beside it, then signed off. A sign-off run and a detailed route
-# never run side by side (MEMORY_LOCK): the late change's routes wait for the
-# frozen design's sign-off run, and its own checks run beside them. A failure of
-# any fails the target, after all have run. SIGNOFF_FLAGS=--record writes each
-# run's figures to runs/signoff.csv. The peak memory of every job is in
-# MEMORY_TABLE at the end.
+# Three levels, each signed off with SIGNOFF_CORES and followed by the
+# project's own scripts on it. The speed grade's flow starts at once beside the
+# frozen design's, since it needs nothing of it until its sign-off. Once the
+# frozen GDS is there, its sign-off starts and the late change is built beside
+# it, then signed off. A sign-off run, a detailed route and the closing ECO's
+# route never run side by side (MEMORY_LOCK), so at most one of them and a few
+# jobs of under 4 GB share the memory (run release-8: 34, 31 and 22 GB for the
+# three kinds). A failure of any fails the target, after all have run.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv. The
+# peak memory of every job is in MEMORY_TABLE at the end.
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW_DIR)/6_final.gds
+SIGNOFF_LEVELS := sova sova_eco sova_950
+signoff:
 	@mkdir -p build/signoff
 	@status=0; \
-	{ $(EXCLUSIVE) $(call measure,signoff/sova) signoff run signoff/sova.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-		> build/signoff/sova.log 2>&1; \
-	  frozen=$$?; \
-	  $(call measure,own-checks/sova) $(MAKE) --no-print-directory -k own-checks > build/signoff/sova_own.log 2>&1 || frozen=1; \
-	  exit $$frozen; } & frozen=$$!; \
-	if $(MAKE) --no-print-directory eco-gds eco-tb; then \
-		$(EXCLUSIVE) $(call measure,signoff/sova_eco) signoff run signoff/sova_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-			> build/signoff/sova_eco.log 2>&1 || status=1; \
-		$(call measure,own-checks/sova_eco) $(MAKE) --no-print-directory -k own-checks-eco \
-			> build/signoff/sova_eco_own.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory grade-gds > build/signoff/sova_950_flow.log 2>&1 & grade=$$!; \
+	if $(MAKE) --no-print-directory gds; then \
+		{ $(EXCLUSIVE) $(call measure,signoff/sova) signoff run signoff/sova.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+			> build/signoff/sova.log 2>&1; \
+		  frozen=$$?; \
+		  $(call measure,own-checks/sova) $(MAKE) --no-print-directory -k own-checks > build/signoff/sova_own.log 2>&1 || frozen=1; \
+		  exit $$frozen; } & frozen=$$!; \
+		{ if $(MAKE) --no-print-directory eco-gds eco-tb; then \
+			eco=0; \
+			$(EXCLUSIVE) $(call measure,signoff/sova_eco) signoff run signoff/sova_eco.toml -j $(SIGNOFF_CORES) \
+				$(SIGNOFF_FLAGS) > build/signoff/sova_eco.log 2>&1 || eco=1; \
+			$(call measure,own-checks/sova_eco) $(MAKE) --no-print-directory -k own-checks-eco \
+				> build/signoff/sova_eco_own.log 2>&1 || eco=1; \
+		  else \
+			echo "the late change's flow failed, so sova_eco is not signed off" > build/signoff/sova_eco.log; eco=1; \
+			: > build/signoff/sova_eco_own.log; \
+		  fi; \
+		  exit $$eco; } & eco=$$!; \
+		if wait $$grade; then \
+			$(EXCLUSIVE) $(call measure,signoff/sova_950) signoff run signoff/sova_950.toml -j $(SIGNOFF_CORES) \
+				$(SIGNOFF_FLAGS) > build/signoff/sova_950.log 2>&1 || status=1; \
+			$(call measure,own-checks/sova_950) $(MAKE) --no-print-directory -k own-checks-950 \
+				> build/signoff/sova_950_own.log 2>&1 || status=1; \
+		else \
+			echo "the speed grade's flow failed, so sova_950 is not signed off" > build/signoff/sova_950.log; status=1; \
+			: > build/signoff/sova_950_own.log; \
+		fi; \
+		wait $$frozen || status=1; \
+		wait $$eco || status=1; \
 	else \
-		echo "the late change's flow failed, so sova_eco is not signed off" > build/signoff/sova_eco.log; status=1; \
-		: > build/signoff/sova_eco_own.log; \
+		status=1; wait $$grade; \
+		for level in $(SIGNOFF_LEVELS); do \
+			echo "the frozen design's flow failed, so $$level is not signed off" > build/signoff/$$level.log; \
+			: > build/signoff/$${level}_own.log; \
+		done; \
 	fi; \
-	wait $$frozen || status=1; \
-	for level in sova sova_eco; do \
+	for level in $(SIGNOFF_LEVELS); do \
 		echo "$$level:"; grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)|not signed off" build/signoff/$$level.log; \
 		grep -E "^FAIL|checks passed|checks failed|[0-9]+ failed|(SCAN_SHIFT|FOUR_STATE) (PASS|FAIL)|\*\*\*" build/signoff/$${level}_own.log; \
 	done; \

@@ -19,7 +19,11 @@ GRADE_PERIOD_PS := 1052.6
 GRADE_FLOW_SETTINGS := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
 	CTS_BUFFERS="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL" CTS_SRAM_BUFFER=BUFx8_ASAP7_75t_SL
 
-GRADE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_SCRIPTS=$(GRADE_SCRIPTS) \
+# The speed grade's flow runs beside the frozen design's in make signoff, so it
+# takes fewer threads; a route takes ROUTE_THREADS, as the frozen flow's does.
+GRADE_THREADS := 4
+
+GRADE_MAKE = $(MAKE) --no-print-directory THREADS=$(GRADE_THREADS) FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_SCRIPTS=$(GRADE_SCRIPTS) \
 	FLOW_CONSTRAINTS="constraints/$(GRADE)_flow.sdc constraints/$(GRADE)_func.sdc" \
 	RTL_FILES="$(ECO_RTL_FILES)" $(GRADE_FLOW_SETTINGS)
 
