@@ -405,4 +405,4 @@ ci-layout:
 
 # Start the layout first, as the longest job, and run the other checks beside it
 ci:
-	$(MAKE) --no-print-directory -j4 -O ci-layout signoff-rtl test-model four-state
+	$(MAKE) --no-print-directory -j4 -O ci-layout signoff-rtl test-model four-state grade-check

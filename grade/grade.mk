@@ -27,6 +27,11 @@ GRADE_MAKE = $(MAKE) --no-print-directory THREADS=$(GRADE_THREADS) FLOW_DIR=$(GR
 	FLOW_CONSTRAINTS="constraints/$(GRADE)_flow.sdc constraints/$(GRADE)_func.sdc" \
 	RTL_FILES="$(ECO_RTL_FILES)" $(GRADE_FLOW_SETTINGS)
 
+# The committed constraints and design file equal the generator's
+.PHONY: grade-check
+grade-check:
+	$(PYTHON) grade/speed_grade.py --name $(GRADE) --period-ps $(GRADE_PERIOD_PS) --check
+
 .PHONY: grade-scripts grade-synth grade-floorplan grade-pdn grade-place grade-cts grade-groute grade-droute \
 	grade-eco grade-final grade-gds grade-check-floorplan
 grade-scripts:
