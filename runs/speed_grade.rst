@@ -129,3 +129,18 @@ Three changes, each aimed at a cause above:
    * - global route and repair
      - -28.7 ps (TNS -1.29 ns), hold +8.9 ps
      - -2.6 ps (TNS -5.1 ps), hold +3.3 ps, SLVT 1.69%, 95,053 cells
+
+Detailed routing of grade-2 (``make grade-gds THREADS=4 ROUTE_THREADS=11``,
+run after release-8's heavy jobs, so that no two large jobs shared the
+memory) ended with 0 violations. The closing ECO's extraction then read
+setup +2.6 ps at SS and hold -0.4 ps at FF before its repair, which
+changed 19 nets.
+
+The generator's check (``make grade-check``, in CI) was seen to fail on a
+bad input: with a line appended to ``constraints/sova_950_func.sdc`` it
+stopped with ``not current: constraints/sova_950_func.sdc``.
+
+Open: the speed grade's routed database has not been through sign-off;
+its views, documents, design review rows and release entry are not
+written; and ``make signoff`` with all three levels has not run from a
+clean checkout.
