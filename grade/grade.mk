@@ -1,0 +1,66 @@
+# 950 MHz speed grade
+#
+# The late change's RTL implemented from synthesis to GDS at a 1052.6 ps clock,
+# in the frozen design's outline, pin placement and macro placement. The frozen
+# flow's stages run in a folder of their own on generated copies of the flow
+# scripts, which read constraints/sova_950_flow.sdc (grade/speed_grade.py). The
+# speed grade's own settings are the make variables below; the frozen defaults
+# stay as they are.
+GRADE := sova_950
+GRADE_DIR := build/$(GRADE)
+GRADE_FLOW_DIR := $(GRADE_DIR)/flow
+GRADE_SCRIPTS := $(GRADE_DIR)/src/flow
+GRADE_PERIOD_PS := 1052.6
+
+# Settings of the speed grade
+# The clock tree is built of SLVT buffers, for less insertion delay and so less
+# on-chip variation between launch and capture (run grade-1: 428 ps at the loop's
+# launch register, 61 ps after its capture register).
+GRADE_FLOW_SETTINGS := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
+	CTS_BUFFERS="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL" CTS_SRAM_BUFFER=BUFx8_ASAP7_75t_SL
+
+# The speed grade's flow runs beside the frozen design's in make signoff, so it
+# takes fewer threads; a route takes ROUTE_THREADS, as the frozen flow's does.
+GRADE_THREADS := 4
+
+GRADE_MAKE = $(MAKE) --no-print-directory THREADS=$(GRADE_THREADS) FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_SCRIPTS=$(GRADE_SCRIPTS) \
+	FLOW_CONSTRAINTS="constraints/$(GRADE)_flow.sdc constraints/$(GRADE)_func.sdc" \
+	RTL_FILES="$(ECO_RTL_FILES)" $(GRADE_FLOW_SETTINGS)
+
+# The committed constraints and design file equal the generator's
+.PHONY: grade-check
+grade-check:
+	$(PYTHON) grade/speed_grade.py --name $(GRADE) --period-ps $(GRADE_PERIOD_PS) --check
+
+.PHONY: grade-scripts grade-synth grade-floorplan grade-pdn grade-place grade-cts grade-groute grade-droute \
+	grade-eco grade-final grade-gds grade-check-floorplan
+grade-scripts:
+	@$(PYTHON) grade/speed_grade.py --name $(GRADE) --period-ps $(GRADE_PERIOD_PS) --check --scripts $(GRADE_SCRIPTS)
+
+# Each stage of the frozen flow, on the speed grade's folder
+grade-synth grade-floorplan grade-pdn grade-place grade-cts grade-groute grade-droute grade-eco grade-final \
+		grade-gds: grade-%: grade-scripts eco-rtl
+	@$(GRADE_MAKE) $*
+
+grade-check-floorplan: grade-place
+	@$(OPENROAD_PYTHON) scripts/check_floorplan.py $(GRADE_FLOW_DIR)/2_floorplan.odb $(GRADE_FLOW_DIR)/4_place.odb
+
+# Own checks on the speed grade
+# The floorplan check reads the frozen floorplan for the outline and its
+# starting utilization, since the speed grade keeps the frozen outline; its own
+# netlist fills 52.78% of it (run grade-1). The macro placement is compared with
+# the frozen design's.
+GRADE_FINAL := $(GRADE_FLOW_DIR)/6_final.odb
+.PHONY: check-routed-950 check-sram-power-950 scan-shift-950 own-checks-950
+check-routed-950: $(FLOW_DIR)/6_final.odb
+	@status=0; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --routed $(FLOW_DIR)/2_floorplan.odb $(GRADE_FINAL) || status=1; \
+	CHECK_DATABASE=$(GRADE_FINAL) CHECK_SDC=constraints/$(GRADE)_func.sdc $(OPENROAD) scripts/check_clock.tcl || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_macros.py $(FLOW_DIR)/6_final.odb $(GRADE_FINAL) || status=1; \
+	exit $$status
+check-sram-power-950:
+	@$(PYTHON) scripts/check_sram_power.py build/signoff/$(GRADE)/power/instances.tsv \
+		--config signoff/$(GRADE).toml --clock-mhz 950
+scan-shift-950:
+	SCAN_SHIFT_OUT=build/scan_shift/$(GRADE) bash tests/scan_shift/run.sh $(GRADE_FINAL)
+own-checks-950: check-routed-950 check-sram-power-950 scan-shift-950 four-state-eco
