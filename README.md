@@ -73,7 +73,12 @@ the late change (RTL and bench patches, netlist patch on the frozen
 routed database, a new signal route, closing repair and a second route)
 and its sign-off, and the hand-off views of both designs.
 
-Open: the 950 MHz speed grade is not built into a release yet.
+Open: the 950 MHz speed grade `sova_950` (the late change's RTL at a
+1052.6 ps clock in the same outline, pins and macros) is in progress and
+not signed off: its second attempt routed with 0 violations and setup
++2.6 ps at SS before its closing ECO (runs/speed_grade.rst). Since
+release 1.0.1, `make signoff` builds and signs off `sova_950` as a third
+level, so it fails until that level passes.
 Weaknesses: the late change routes every signal wire of
 the block again, since the incremental route with every other net held
 did not converge (runs/eco_route.rst: the router does not judge corner
@@ -133,6 +138,7 @@ Outside CI:
 | `make selftest-checks` | shows each of the own layout checks failing on a bad database or table |
 | `make views` | GDS, abstract LEF, Liberty and SPEF at SS, TT and FF (each corner in a session of its own), netlist and SDC of both modes, for both designs, in `build/views/sova` and `build/views/sova_eco`, each read back in fresh sessions |
 | `make eco-rtl`, `make eco-tb`, `make eco-gds` | the late change's patched RTL copy, patched bench, and its layout up to GDS |
+| `make grade-gds`, `make grade-STAGE`, `make own-checks-950` | the 950 MHz speed grade's layout in `build/sova_950`, one stage of it, and its own checks |
 
 Sign-off is the installed `signoff` command (version 1.6d), which the
 project needs and does not contain. Only SIGNOFF PASS signs a design
