@@ -159,3 +159,10 @@ The lock check reported N/A in the clone, with nothing to compare. CI
 was not run on a machine of its own, and the old form of ``make ci``
 was not run again from start to end, so its stage split rests on the
 runs named above.
+
+ci-grade
+--------
+
+``.ci/run`` on a clean clone of commit 8a719c0 (the speed grade's
+generator check added to ``make ci``) with an empty HOME: exit 0 in
+671 s.
