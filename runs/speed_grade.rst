@@ -140,7 +140,18 @@ The generator's check (``make grade-check``, in CI) was seen to fail on a
 bad input: with a line appended to ``constraints/sova_950_func.sdc`` it
 stopped with ``not current: constraints/sova_950_func.sdc``.
 
-Open: the speed grade's routed database has not been through sign-off;
+The closing ECO's route of those 19 nets, with every other net held as
+the frozen flow's closing ECO does it, did not converge: 46, 55 and 79
+violations after rounds 1 to 3 (440 to 559 s each). This is the fault
+that made the late change route every signal net again
+(runs/eco_route.rst): the router does not judge corner spacing and
+end-of-line rules against held nets. The run was stopped in round 4, so
+no final database or GDS of grade-2 exists. The next attempt takes the
+late change's answer: after the closing repair, route every signal net
+again (eco/eco_reroute.tcl), or repair on the detailed route's own
+extraction with enough margin that no closing ECO is needed.
+
+Open: the speed grade has no signed-off or even final database yet;
 its views, documents, design review rows and release entry are not
 written; and ``make signoff`` with all three levels has not run from a
 clean checkout.

@@ -76,7 +76,8 @@ and its sign-off, and the hand-off views of both designs.
 Open: the 950 MHz speed grade `sova_950` (the late change's RTL at a
 1052.6 ps clock in the same outline, pins and macros) is in progress and
 not signed off: its second attempt routed with 0 violations and setup
-+2.6 ps at SS before its closing ECO (runs/speed_grade.rst). Since
++2.6 ps at SS before its closing ECO, whose held-net route did not
+converge (runs/speed_grade.rst). Since
 release 1.0.1, `make signoff` builds and signs off `sova_950` as a third
 level, so it fails until that level passes.
 Weaknesses: the late change routes every signal wire of
