@@ -23,9 +23,30 @@ GRADE_FLOW_SETTINGS := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_SL \
 # takes fewer threads; a route takes ROUTE_THREADS, as the frozen flow's does.
 GRADE_THREADS := 4
 
+# The closing ECO swaps flavours only and routes nothing (grade/eco_vt.tcl), so
+# fill starts from its database. Its margins are on the detailed route's
+# extraction, which read the same setup slack as sign-off on the routed database
+# and 2.2 ps less hold at the worst SRAM pin (run signoff-950-noeco).
+GRADE_ECO_SETUP_MARGIN := 10
+GRADE_ECO_HOLD_MARGIN := 5
+GRADE_ECO_MAX_SWAPS := 500
+
 GRADE_MAKE = $(MAKE) --no-print-directory THREADS=$(GRADE_THREADS) FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_SCRIPTS=$(GRADE_SCRIPTS) \
 	FLOW_CONSTRAINTS="constraints/$(GRADE)_flow.sdc constraints/$(GRADE)_func.sdc" \
-	RTL_FILES="$(ECO_RTL_FILES)" $(GRADE_FLOW_SETTINGS)
+	RTL_FILES="$(ECO_RTL_FILES)" FINAL_INPUT=6_3_vt $(GRADE_FLOW_SETTINGS)
+
+# Closing ECO by flavour swaps on the detailed route
+# The frozen closing ECO's route of the nets that it changes, with every other
+# net held, did not converge on the speed grade's route (run grade-2), so this
+# stage changes masters between RVT, LVT and SLVT alone and leaves every wire as
+# routed. Only the speed grade's make (GRADE_MAKE) builds it.
+$(GRADE_FLOW_DIR)/6_3_vt.odb: $(GRADE_FLOW_DIR)/6_2_droute.odb $(GRADE_FLOW_DIR)/6_3_eco.before.spef \
+		$(call stamp,grade/eco_vt.tcl $(FLOW_SCRIPTS)/stage.tcl $(PLATFORM_SCRIPTS))
+	@echo "closing ECO by flavour swaps"
+	@$(call run,SRAM_HOLD_MARGIN=0 ECO_INPUT=$< ECO_SPEF=$(word 2,$^) ECO_OUTPUT=$@ \
+		ECO_SETUP_MARGIN=$(GRADE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(GRADE_ECO_HOLD_MARGIN) \
+		ECO_MAX_SWAPS=$(GRADE_ECO_MAX_SWAPS) FLOW_SCRIPTS=$(FLOW_SCRIPTS) $(OPENROAD) grade/eco_vt.tcl,$(GRADE_FLOW_DIR)/6_3_vt.log)
+	@grep -E "^(before|after|round|left|[0-9]+ cells|flavours)" $(GRADE_FLOW_DIR)/6_3_vt.log
 
 # The committed constraints and design file equal the generator's
 .PHONY: grade-check
@@ -64,3 +85,17 @@ check-sram-power-950:
 scan-shift-950:
 	SCAN_SHIFT_OUT=build/scan_shift/$(GRADE) bash tests/scan_shift/run.sh $(GRADE_FINAL)
 own-checks-950: check-routed-950 check-sram-power-950 scan-shift-950 four-state-eco
+
+# Views of the speed grade (flow/views.mk)
+# They are written by the generated copies of the view scripts, which read the
+# speed grade's constraints (constraints/sova_950_views.sdc for the timing
+# models) and time the model's read-back at its clock. Each copy is written
+# before make takes its stamp.
+VIEWS_GRADES := $(GRADE)
+VIEWS_SCRIPTS_$(GRADE) := $(GRADE_SCRIPTS)
+VIEWS_MODEL_SDC_$(GRADE) := constraints/$(GRADE)_views.sdc
+VIEWS_PLATFORM_$(GRADE) := $(GRADE_SCRIPTS)/platform.tcl constraints/$(GRADE)_flow.sdc constraints/$(GRADE)_func.sdc
+VIEWS_DATABASE_$(GRADE) ?= $(GRADE_FINAL)
+VIEWS_GDS_$(GRADE) ?= $(GRADE_FLOW_DIR)/6_final.gds
+$(patsubst %,$(HASH_DIR)/$(GRADE_SCRIPTS)/%.md5,views_physical.tcl views_timing.tcl views_sdc.tcl views_read.tcl \
+	views_read_gds.py stage.tcl platform.tcl): | grade-scripts

@@ -53,8 +53,14 @@ def constraints(name, title, period):
                       "sova_flow.sdc title")
     flow = substitute(flow, r"^source constraints/sova_func\.sdc$", f"source constraints/{name}_func.sdc", 1,
                       "sova_flow.sdc source")
+    views = (ROOT / "constraints/sova_views.sdc").read_text()
+    views = substitute(views, r"^# Mamore-SOVA constraints for the timing models$",
+                       f"# Mamore-SOVA {title} constraints for the timing models\n" + note.format("views").rstrip("\n"),
+                       1, "sova_views.sdc title")
+    views = substitute(views, r"^source constraints/sova_func\.sdc$", f"source constraints/{name}_func.sdc", 1,
+                       "sova_views.sdc source")
     return {f"constraints/{name}_func.sdc": func, f"constraints/{name}_flow.sdc": flow,
-            "grade/design.json": design(name, period)}
+            f"constraints/{name}_views.sdc": views, "grade/design.json": design(name, period)}
 
 
 def design(name, period):
@@ -81,6 +87,18 @@ def scripts(name, period, target):
         if source.name == "synth.tcl":
             text = substitute(text, rf"^set clock_period_ps {FROZEN_PERIOD_PS}$", f"set clock_period_ps {period}", 1,
                               "synth.tcl period")
+        # The views: the speed grade's functional and model constraints, and its
+        # clock where the model is read back
+        if source.name == "views_sdc.tcl":
+            text = substitute(text, r"^read_sdc constraints/sova_\$mode\.sdc$",
+                              f"read_sdc constraints/[dict get {{func {name}_func shift sova_shift}} $mode].sdc", 1,
+                              "views_sdc.tcl constraints")
+        if source.name == "views_timing.tcl":
+            text = substitute(text, r"^read_sdc constraints/sova_views\.sdc$", f"read_sdc constraints/{name}_views.sdc",
+                              1, "views_timing.tcl constraints")
+        if source.name == "views_read.tcl":
+            text = substitute(text, rf"create_clock -name clk -period {FROZEN_PERIOD_PS} ",
+                              f"create_clock -name clk -period {period} ", 1, "views_read.tcl clock")
         hook = ROOT / "grade/hooks" / source.name
         if hook.exists():
             inserted = f"# grade/hooks/{source.name}\n" + hook.read_text().rstrip("\n") + "\n\n"

@@ -49,3 +49,8 @@ release-7,8,sign-off,88573,82026,11157,0.0182,,0.0018,,0,release.rst
 release-7 sova_eco,8,sign-off,88677,81970,11168,0.0132,,0.0045,0,0,release.rst
 release-8,8,sign-off,88573,82026,11157,0.0182,,0.0018,,0,release.rst
 release-8 sova_eco,8,sign-off,88682,81970,11169,0.0132,,0.0052,0,0,release.rst
+grade-1 sova_950,8,global route,95228,,,-0.0287,-1.29,0.0089,,,speed_grade.rst
+grade-2 sova_950,8,global route,95053,,11809,-0.0026,-0.0051,0.0033,,,speed_grade.rst
+signoff-950-noeco,8,sign-off,95053,86818,11809,0.0026,,0.00175,0,0,speed_grade.rst
+grade-3 sova_950,8,closing ECO,95053,,11809,0.0164,,0.0016,,,speed_grade.rst
+signoff-950,8,sign-off,95053,86818,11809,0.0164,,0.0020,0,0,speed_grade.rst

@@ -12,6 +12,19 @@ sova,setup_slack_ns,0.0182
 sova,synth_cells,89893
 sova,timed_endpoints,50537
 sova,wire_length_um,521525
+sova_950,bench_pass_cycles,39005
+sova_950,cell_area_um2,11809.3
+sova_950,core_area_um2,65059.3
+sova_950,die_area_um2,65645.1
+sova_950,excepted_endpoints,0
+sova_950,exceptions,1
+sova_950,hold_slack_ns,0.001999
+sova_950,period_ns,1.0526
+sova_950,power_mw,75.0301
+sova_950,setup_slack_ns,0.016351
+sova_950,synth_cells,94363
+sova_950,timed_endpoints,50547
+sova_950,wire_length_um,559041
 sova_eco,bench_pass_cycles,39005
 sova_eco,cell_area_um2,11169
 sova_eco,core_area_um2,65059.3

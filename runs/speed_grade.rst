@@ -151,7 +151,111 @@ late change's answer: after the closing repair, route every signal net
 again (eco/eco_reroute.tcl), or repair on the detailed route's own
 extraction with enough margin that no closing ECO is needed.
 
-Open: the speed grade has no signed-off or even final database yet;
-its views, documents, design review rows and release entry are not
-written; and ``make signoff`` with all three levels has not run from a
+Sign-off of the detailed route without a closing ECO (signoff-950-noeco)
+-----------------------------------------------------------------------
+
+Before a third attempt, grade-2's detailed route was filled and streamed
+as it stood (``make grade-gds FINAL_INPUT=6_2_droute``, work tree at
+commit ab61fbc) and signed off with ``signoff run signoff/sova_950.toml
+-j 12 --out`` a scratch folder. Every check passed but ``record``, which
+wants a recorded run: setup +2.6 ps at SS (``u_acs/decision_error[6]``
+to ``u_branch/error[497]``), hold +1.75 ps at FF
+(``u_capture.g_macro[8].u_sram.enable_q`` to that SRAM's ``ce_in``),
+74.8 mW with 2.0 mW of leakage, static drop 2.02%. The detailed route's
+own extraction (6_3_0_extract) had read +2.6 ps of setup at the same
+endpoint and -0.4 ps of hold at the same SRAM pin, so on this layout the
+flow's extraction and sign-off agree within 2.2 ps.
+
+The SRAMs' Liberty at this run's workload gave 2.686 mW for each 256x128
+macro and 0.129 mW for the gated 64x256 kernel store, so
+``macro_mw`` in signoff/sova_950.toml is now 0.667 and 2.106 mW, which
+brings each SRAM to its figure scaled to 950 MHz (3.353 and 2.235 mW).
+
+Attempt 3: closing ECO by flavour swaps (grade-3)
+-------------------------------------------------
+
+Attempt 2's layout, with a closing ECO that changes no wire: every
+change is a swap of a cell between the kit's RVT, LVT and SLVT flavours,
+which have the same size, pins and pin shapes (the stage checks each
+pair, routing and cut layers only, since the flavours differ in their
+implant layers), so the routed wires stay valid and no route follows
+(grade/eco_vt.tcl, stage ``6_3_vt`` in grade/grade.mk). For each endpoint
+within the margin (10 ps of setup, 5 ps of hold, on the detailed route's
+extraction), the cell on its worst path whose swap gains most is swapped,
+provided that the other check's slack at each of the cell's pins stays
+within its margin; this repeats until the endpoint meets the margin or
+no swap gains. The stage then checks that no placement, connection or
+wire changed and that the worst slacks, timed afresh, agree.
+
+Two trial runs in a scratch folder preceded it. OpenROAD's
+``repair_timing -sequence vt_swap`` ended with signal 11 on this
+database, so the stage has its own loop. In its first trial (grade-vt-1)
+the timer read setup -409.6 ps at the end, after four swaps that it had
+judged as gains: its incremental update went astray after a trial swap
+and its undo with no query of the whole design in between. With a
+``worst_slack`` after each undo (grade-vt-2) the same four swaps gave
++16.4 ps, the figure that a session which made only those four swaps
+read too.
+
+``make grade-gds`` (4 threads) then built the stage, fill and GDS:
+
+.. code-block:: text
+
+   before: setup 2.6 ps at SS, hold -0.4 ps at FF, hold 25.9 ps at SS
+   setup u_branch/error[497]: 2.6 -> 17.5 ps, u_branch/_64081_ XOR2x2 R -> L
+   setup u_branch/error[91]:  7.4 -> 25.1 ps, u_branch/_53229_ XOR2x2 R -> L
+   setup u_branch/error[178]: 9.6 -> 18.2 ps, u_branch/place3879 BUFx10 L -> SL
+   hold  u_capture.g_macro[8].u_sram.u_macro/ce_in: -0.4 -> 6.3 ps, place2967 BUFx2 L -> R
+   hold  u_capture.g_macro[8].u_sram.u_macro/addr_in[5]: 5.0 -> 8.5 ps, place4321 BUFx3 L -> R
+   5 cells swapped in 5 swaps, every placement, pin and wire unchanged
+   after: setup 16.4 ps at SS, hold 1.6 ps at FF, hold 25.9 ps at SS
+
+Seven scan-shift hold paths stayed within the 5 ps margin (1.6 to 4.9
+ps at FF): each runs from a flop's output straight into the next flop's
+scan input, and its launch flop is RVT already, so no swap gains.
+
+Sign-off (signoff-950): ``signoff run signoff/sova_950.toml -j 12
+--record`` in the work tree ended **SIGNOFF PASS sova_950**, 29 checks
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-950
+   * - setup, ``func``
+     - +16.4 ps at SS (``u_acs/decision_error[4]`` to
+       ``u_branch/error[292]``), +120.5 ps at TT, +163.5 ps at FF
+   * - hold, ``func``
+     - +2.0 ps at FF (a scan-shift path into
+       ``u_packet.set_buffer[24]``), +15.1 ps at TT, +25.9 ps at SS
+   * - shift at 100 MHz
+     - setup +1,775 ps at SS
+   * - power at TT, workload
+     - 75.03 mW, of which 2.00 mW leakage and 49.18 mW the SRAMs
+   * - static drop
+     - 2.03% (VSS), 1.24% (VDD)
+   * - clock
+     - latency 299 ps at SS, skew 56.5 ps, port skew 34.3 ps, slew 40.6
+       ps at TT
+   * - cells
+     - 94,363 synthesized (86,818 logic); 95,053 placed with 1.69% SLVT
+       (own floorplan check)
+   * - electrical
+     - worst slew 0.312 ns against 0.32 at SS, no pin over
+
+The own checks on the same database passed, each run by hand in the work
+tree: the routed floorplan check against the frozen floorplan (outline,
+keep-out, pins, chains of 1,148 and 1,149 flops, SLVT 1.69%), the clock
+check (registers 294.7 to 356.1 ps at SS, SRAMs 312.4 to 393.9 ps), the
+macro placement check against the frozen design, each SRAM's power
+(``check_sram_power.py --clock-mhz 950``), SCAN_SHIFT PASS through every
+chain (1,160 s), and the four-state run of the patched RTL.
+
+Against the frozen flow's closing ECO, this stage cannot insert a buffer,
+so a hold miss whose path holds only RVT cells, or a setup miss whose
+path is SLVT already, stays; it fails the stage if it is a miss, and is
+listed if it lies within the margin.
+
+Open: ``make signoff`` with all three levels has not yet run from a
 clean checkout.
