@@ -172,3 +172,70 @@ Second review
        and on the late change's final netlist by sign-off's gate-level
        simulation (SIGNOFF PASS sova_eco, run release-6)
      - passed
+
+Speed grade
+-----------
+
+Faults found while building ``sova_950`` (runs/speed_grade.rst). The
+cover named is in the work tree; the clean-checkout ``make signoff`` of
+all three levels has not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - G1
+     - At 1052.6 ps the tree stage's hold repair, which allows setup
+       misses, put 3,264 hold buffers in, many on input ports where one
+       buffer delays every register behind the port: setup fell from
+       +4.8 to -43.4 ps at SS on ``sts_ready`` into the status skid
+       registers.
+     - serious
+     - The speed grade's tree stage repairs setup again after the hold
+       repair, then hold with setup misses barred
+       (``grade/hooks/cts_repair.tcl``).
+     - run grade-2: +12.0 ps at SS after the tree
+     - passed
+   * - G2
+     - On the trellis loop (R1's path class) the launch register
+       ``u_acs/decision_error[7]`` was clocked at 428 ps and its capture
+       register at 367 ps at SS, so 61 ps of skew came off the loop's
+       budget; LVT tree latencies spread from 203 to 478 ps.
+     - serious
+     - SLVT clock tree buffers, and SLVT scan flops on the 621 paths
+       within 60 ps of the margin at placement.
+     - run grade-2 (latency 196 to 425 ps, -2.6 ps at global route);
+       signoff-950 (latency 299 ps, skew 56.5 ps, setup +16.4 ps at SS)
+     - passed
+   * - G3
+     - The closing ECO's route of its 19 changed nets with every other
+       net held left 46, 55 and 79 violations after three rounds, since
+       the router does not judge corner spacing and end-of-line rules
+       against held nets (the fault behind the late change's full
+       reroute).
+     - serious
+     - The speed grade's closing ECO swaps cells between RVT, LVT and
+       SLVT only, which change no wire, and routes nothing
+       (``grade/eco_vt.tcl``); the stage checks that no placement,
+       connection or wire changed, and ``make selftest-eco-vt`` shows
+       those checks failing on a resized cell and a removed wire.
+     - signoff-950: SIGNOFF PASS, 29 checks, routing, DRC and LVS pass
+     - passed
+   * - G4
+     - In the swap stage's first trial the timer read -409.6 ps after
+       four swaps that it had judged as gains: its incremental update
+       went astray after a trial swap and its undo with no query of the
+       whole design in between.
+     - serious
+     - A whole-design query follows each undo and each swap, and the
+       stage fails if the worst slacks, timed afresh at its end, fall
+       below its own figures.
+     - runs grade-vt-2 (+16.4 ps, as a session with only those swaps
+       read) and signoff-950 (+16.4 ps)
+     - passed

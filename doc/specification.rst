@@ -476,3 +476,84 @@ the frozen flow. The design has no spare cells; the patch adds new cells
 in the free sites beside the soft-output logic instead, which the late
 change allows since only the outline, the pins and the macro placement
 must stay and at most 2% of the frozen standard cells may move.
+
+Speed grade
+-----------
+
+``sova_950`` is the late change's RTL (the frozen RTL with
+``eco/rtl.patch``) implemented from synthesis to GDS at 950 MHz, in the
+frozen design's outline, pin placement and macro placement, so that it
+takes the same place in the chip. Its sign-off limits are the
+specification's with the functional clock at 1.0526 ns; the clock
+uncertainty, on-chip variation, port budgets in ps, the shift clock of
+100 MHz, the 3% drop, the layers, the cell ceiling, the pass of at most
+39,200 cycles and the outline are unchanged.
+
+Derivation
+~~~~~~~~~~
+
+The period is 1/950 MHz = 1052.6 ps. The functional constraints are the
+frozen ones with only the clock's period changed, and the design file is
+the late change's with its clock and constraints changed;
+``grade/speed_grade.py`` writes them (``constraints/sova_950_func.sdc``,
+``sova_950_flow.sdc``, ``sova_950_views.sdc``, ``grade/design.json``),
+and CI checks that the committed files equal its output. The port budgets
+are in ps, so they take the same time out of a shorter cycle: each port
+path has 123.4 ps less than in ``sova``. A pass still takes 39,005 cycles,
+41.06 us at 950 MHz against 45.87 us at 850.
+
+The flow is the frozen flow's, run on generated copies of its scripts in
+``build/sova_950``, with the speed grade's settings in its own make
+variables (``grade/grade.mk``), so that ``sova`` and ``sova_eco`` build
+as before. What changed, and why (runs/speed_grade.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``sova`` and ``sova_eco``
+     - ``sova_950``
+   * - synthesis
+     - at 1176 ps, 89,718 cells for the late change's RTL
+     - at 1052.6 ps, 94,363 cells; the branch unit grows by 8% in area
+   * - floorplan and macros
+     - outline 362.340 x 181.170 um, trellis region on the south edge
+     - the same script and figures: the same outline, pins, macro
+       placement, keep-out and trellis region (52.78% of the core at
+       the floorplan)
+   * - clock tree buffers
+     - LVT
+     - SLVT (root, branches and the SRAMs' buffers): less insertion
+       delay, so less on-chip variation between launch and capture on
+       the trellis loop, whose launch register was clocked 61 ps after
+       its capture register with LVT buffers (run grade-1)
+   * - scan flip-flops
+     - ``SDFHx1_ASAP7_75t_R``
+     - the 621 that launch or capture a path within 60 ps of the repair
+       margin at placement take ``SDFHx1_ASAP7_75t_SL``, which has the
+       same size and pins
+   * - repair after the tree
+     - setup, then hold with setup misses allowed
+     - setup, hold, setup again, then hold with setup misses barred: at
+       1052.6 ps the frozen order's hold buffers on input ports cost
+       48 ps of setup (run grade-1)
+   * - closing ECO
+     - repair on the detailed route's extraction, route of the changed
+       nets with the others held
+     - swaps between RVT, LVT and SLVT only, which change no wire, so no
+       route follows (``grade/eco_vt.tcl``): the held-net route did not
+       converge on this layout (run grade-2)
+
+SLVT takes 1.69% of the 95,053 placed cells, under the 25% that the
+specification allows, and leakage is 2.0 mW of 75.0 mW at TT (run
+signoff-950). The clock's insertion at SS is 299 ps against 334 ps in
+``sova``, and its skew 56 ps against 87.
+
+The SRAMs' power scales with the clock: 3 mW for each 256x128 and 2 mW
+for the 64x256 at 850 MHz become 3.353 and 2.235 mW at 950, and
+``signoff/sova_950.toml`` sets ``macro_mw`` so that each SRAM comes to
+that figure; ``scripts/check_sram_power.py --clock-mhz 950`` checks it.
+
+The RTL is the late change's, unchanged: no report of the speed grade
+showed a path that only the RTL could shorten, and the add-compare-select
+loop stays one cycle.

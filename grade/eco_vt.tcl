@@ -145,9 +145,7 @@ proc endpoint_slack {endpoint kind} {
 
 # Swap a cell's master in the database
 # The timer follows the database and keeps the extracted parasitics of the
-# cell's nets. The resizer's replace_cell drops them for its own estimate, which
-# here falls back to wire load models: a trial run read -409.6 ps after four
-# swaps that it had judged as gains.
+# cell's nets, which a swap leaves as they are.
 proc swap {name master} {
     set inst [$::block findInst $name]
     if {![$inst swapMaster [$::db findMaster $master]]} {
@@ -264,6 +262,30 @@ for {set round 1} {$round <= 5} {incr round} {
         }
     }
     if {[llength $swaps] == $count} break
+}
+
+# Bad inputs for the checks below (make selftest-eco-vt): a swap to another
+# size, or a wire removed
+if {[info exists ::env(ECO_VT_SELFTEST)]} {
+    if {$::env(ECO_VT_SELFTEST) eq "resize"} {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R"} {
+                swap [$inst getName] BUFx4_ASAP7_75t_R
+                puts "selftest: [$inst getName] resized to BUFx4_ASAP7_75t_R"
+                break
+            }
+        }
+    } elseif {$::env(ECO_VT_SELFTEST) eq "wire"} {
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "selftest: wire of [$net getName] removed"
+                break
+            }
+        }
+    } else {
+        error "ECO_VT_SELFTEST is $::env(ECO_VT_SELFTEST), not resize or wire"
+    }
 }
 
 # Nothing but masters may have changed, and only between interchangeable flavours

@@ -86,6 +86,29 @@ scan-shift-950:
 	SCAN_SHIFT_OUT=build/scan_shift/$(GRADE) bash tests/scan_shift/run.sh $(GRADE_FINAL)
 own-checks-950: check-routed-950 check-sram-power-950 scan-shift-950 four-state-eco
 
+# The closing ECO's own checks, seen failing on bad input: one run swaps a cell
+# to another size, the other removes a wire, after the swaps; each must stop the
+# stage with its own message. Each run reads the detailed route (about 4 minutes).
+.PHONY: selftest-eco-vt
+selftest-eco-vt: grade-scripts
+	@status=0; \
+	for bad in resize:differ.in.layout wire:changed.the.wires; do \
+		case=$${bad%%:*}; expected=$$(echo $${bad#*:} | tr . ' '); \
+		log=$(GRADE_FLOW_DIR)/selftest_eco_vt_$$case.log; \
+		if $(GRADE_MAKE) --eval 'selftest-run: ; $$(OPENROAD) grade/eco_vt.tcl' selftest-run \
+				SRAM_HOLD_MARGIN=0 ECO_VT_SELFTEST=$$case ECO_INPUT=$(GRADE_FLOW_DIR)/6_2_droute.odb \
+				ECO_SPEF=$(GRADE_FLOW_DIR)/6_3_eco.before.spef ECO_OUTPUT=$(GRADE_FLOW_DIR)/selftest_eco_vt.odb \
+				ECO_SETUP_MARGIN=$(GRADE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(GRADE_ECO_HOLD_MARGIN) \
+				ECO_MAX_SWAPS=$(GRADE_ECO_MAX_SWAPS) > $$log 2>&1; then \
+			echo "FAIL $$case: the stage passed a bad database"; status=1; \
+		elif grep -q "$$expected" $$log; then \
+			echo "pass $$case: $$(grep -m1 -o "Error: .*" $$log)"; \
+		else \
+			echo "FAIL $$case: the stage failed without '$$expected', see $$log"; status=1; \
+		fi; \
+	done; \
+	rm -f $(GRADE_FLOW_DIR)/selftest_eco_vt.odb; exit $$status
+
 # Views of the speed grade (flow/views.mk)
 # They are written by the generated copies of the view scripts, which read the
 # speed grade's constraints (constraints/sova_950_views.sdc for the timing

@@ -259,3 +259,9 @@ listed if it lies within the margin.
 
 Open: ``make signoff`` with all three levels has not yet run from a
 clean checkout.
+
+The closing ECO's own checks were seen failing on bad input (``make
+selftest-eco-vt``, run selftest-eco-vt): a cell swapped to another size
+stopped the stage with ``hold7359: BUFx2_ASAP7_75t_R and
+BUFx4_ASAP7_75t_R differ in layout``, and a removed wire with ``the
+swaps changed the wires``.
