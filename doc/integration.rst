@@ -9,8 +9,10 @@ and reset, and a reset of one leaves the other running.
 The block comes as two designs with the same outline, pins and macro
 placement. ``sova`` is the frozen design. ``sova_eco`` adds the
 extrinsic scale of the specification's Late change section as an ECO on
-the frozen layout, and is the one to integrate: both are signed off
-(run release-6, runs/release.rst). Figures below come from run
+the frozen layout, and is the one to integrate at 850 MHz: both are signed off
+(run release-6, runs/release.rst). A third design, ``sova_950``, is the
+late change at 950 MHz in the same place (section Speed grade sova_950
+below). Figures below come from run
 views-release (the views of ``sova``'s database of run release-5), run
 views-eco (the views of ``sova_eco``'s database of run release-6,
 runs/views.rst) and from the sign-off runs named beside them.
@@ -349,6 +351,48 @@ shortest chains, after the nearest flip-flop there on the same clock:
 ``build/eco/flow/patch/7_1_scan_chains.txt`` (run release-8). The scan
 shift simulation flushes every chain of both designs through the routed
 netlist (run release-8).
+
+Speed grade sova_950
+--------------------
+
+``sova_950`` is the late change's RTL laid out anew at 950 MHz (1052.6
+ps) in the frozen design's outline, pin placement, macro placement, PLL
+area and power straps, so that it takes the same place in the chip as
+``sova`` and ``sova_eco``. Everything above holds for it but what this
+section gives. Its figures come from sign-off run signoff-950 and from
+run views-950 (``make views-sova_950``, folder ``build/views/sova_950``,
+libraries ``sova_950_SS``, ``sova_950_TT`` and ``sova_950_FF``), both on
+the database of commit b49aec1's work tree; it has not yet been built
+from a clean checkout.
+
+- Pins: the same ports, pins, layers, positions and order as ``sova``
+  (sign-off's frozen check: 0 changes against ``sova``'s routed
+  database), and the same abstract outline and keep-out.
+- Clock: 1052.6 ps in ``func``; ``shift`` stays at 100 MHz. The tree is
+  built of SLVT buffers. Insertion delays from the models: 284.7 to
+  377.3 ps at SS, 219.5 to 295.0 ps at TT, 185.5 to 257.4 ps at FF. The
+  mean arrival at the registers at SS is 299 ps with 56.5 ps of skew,
+  34 ps earlier than ``sova_eco``'s, so a chip balanced for
+  ``sova_eco`` must be timed again with these models.
+- Constraints: the port budgets in ps are ``sova``'s, out of a cycle
+  that is 123.4 ps shorter; the written SDC's reference pin is
+  ``u_branch/candidate_active[1]$_DFF_P_/CLK``.
+- Time that the models leave to the chip at SS (``read_model_SS.txt``):
+  848.9 ps on ``smp_``, 854.1 ps on the soft outputs, 746.3 ps on
+  ``so_ready``, 802.3 ps on ``cmd_valid`` and ``cmd_data``, 796.1 ps on
+  ``sts_ready`` and 821.3 ps on ``rst_n``.
+- Block slack, read back from the netlist, SPEF and SDC and equal to the
+  layout's: ``func`` setup +16.4 ps at SS and hold +2.0 ps at FF;
+  ``shift`` setup +1,775.5 ps at SS and hold +2.0 ps at FF.
+- Power: 75.0 mW at the sustained workload at TT and 950 MHz, 2.0 mW of
+  it leakage, with each SRAM at its figure scaled to the clock (3.353 mW
+  for a 256x128, 2.235 mW for the 64x256); static drop 2.03% (14.2 mV)
+  with the same bumps as above.
+- Test: eight chains of 1,149 flops (chains 0 to 5, inverted at
+  ``scan_out``) and 1,148 flops (chains 6 and 7, as shifted in), 9,190
+  in all (``build/sova_950/flow/4_scan_chains.txt``). 621 of them are
+  ``SDFHx1_ASAP7_75t_SL``, which behaves as the RVT flop. The scan shift
+  simulation flushed every chain through the routed netlist.
 
 What was not checked
 --------------------

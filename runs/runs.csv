@@ -54,3 +54,4 @@ grade-2 sova_950,8,global route,95053,,11809,-0.0026,-0.0051,0.0033,,,speed_grad
 signoff-950-noeco,8,sign-off,95053,86818,11809,0.0026,,0.00175,0,0,speed_grade.rst
 grade-3 sova_950,8,closing ECO,95053,,11809,0.0164,,0.0016,,,speed_grade.rst
 signoff-950,8,sign-off,95053,86818,11809,0.0164,,0.0020,0,0,speed_grade.rst
+views-950,8,views,95071,,,0.0164,,0.0020,,,views.rst

@@ -374,6 +374,23 @@ The models carry no on-chip variation derate: in views-est the timer gave
 ``so_valid`` 783.3 ps with the 5% derates and 746.0 ps without, and the
 SS model's arc was 746.3 ps.
 
+views-950: the speed grade
+--------------------------
+
+``make views-sova_950 THREADS=4`` in the speed grade's work tree, on the
+database that signoff-950 signed off, with the generated copies of the
+view scripts (functional constraints ``constraints/sova_950_func.sdc``,
+model constraints ``constraints/sova_950_views.sdc``, the models' read-back
+timed at 1052.6 ps): exit 0, every view read back with no warning on a
+view. Insertion delays 284.7 to 377.3 ps at SS, 219.5 to 295.0 ps at TT,
+185.5 to 257.4 ps at FF. The netlist, SPEF and SDC read back equal to
+the layout: ``func`` +16.4 ps setup at SS and +2.0 ps hold at FF,
+``shift`` +1,775.5 ps and +2.0 ps. The GDS read back with top cell
+``sova``, 362.340 x 181.170 um, 14 256x128 SRAMs and one 64x256. Before
+the run, ``make -n views-sova views-sova_eco`` printed the same commands
+for the frozen designs at the commits before and after the view rules
+took per-design scripts.
+
 Not run or not checked
 ----------------------
 
