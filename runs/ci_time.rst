@@ -166,3 +166,10 @@ ci-grade
 ``.ci/run`` on a clean clone of commit 8a719c0 (the speed grade's
 generator check added to ``make ci``) with an empty HOME: exit 0 in
 671 s.
+
+ci-h
+----
+
+``.ci/run`` on a clean clone of commit 5152cd2 (the speed grade's view
+constraints added to the generator's check) with an empty HOME
+(``mktemp -d``): exit 0 in 737 s.

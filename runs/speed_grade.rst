@@ -257,11 +257,11 @@ so a hold miss whose path holds only RVT cells, or a setup miss whose
 path is SLVT already, stays; it fails the stage if it is a miss, and is
 listed if it lies within the margin.
 
-Open: ``make signoff`` with all three levels has not yet run from a
-clean checkout.
-
 The closing ECO's own checks were seen failing on bad input (``make
 selftest-eco-vt``, run selftest-eco-vt): a cell swapped to another size
 stopped the stage with ``hold7359: BUFx2_ASAP7_75t_R and
 BUFx4_ASAP7_75t_R differ in layout``, and a removed wire with ``the
 swaps changed the wires``.
+
+Open: ``make signoff`` with all three levels has not yet run from a
+clean checkout.
