@@ -239,3 +239,12 @@ all three levels has not yet run.
      - runs grade-vt-2 (+16.4 ps, as a session with only those swaps
        read) and signoff-950 (+16.4 ps)
      - passed
+   * - G5
+     - OpenROAD's ``repair_timing -setup -sequence vt_swap``, the
+       resizer's flavour swap alone, ended with signal 11 on the speed
+       grade's routed database.
+     - moderate
+     - The swap stage is a loop of its own on the timer's queries
+       (``grade/eco_vt.tcl``), with its own checks.
+     - signoff-950 and ``make selftest-eco-vt``
+     - passed
