@@ -14,8 +14,8 @@ the frozen layout, and is the one to integrate at 850 MHz: both are signed off
 late change at 950 MHz in the same place (section Speed grade sova_950
 below). Figures below come from run
 views-release (the views of ``sova``'s database of run release-5), run
-views-eco (the views of ``sova_eco``'s database of run release-6,
-runs/views.rst) and from the sign-off runs named beside them.
+views-eco-r8 (the views of ``sova_eco``'s database of release 1.0.1, run
+release-8, runs/views.rst) and from the sign-off runs named beside them.
 
 Hand-off views
 --------------
@@ -133,14 +133,14 @@ and ``max_clock_tree_path`` on ``clk``. Your tree must reach the block's
      - 172.1 to 252.0
      - views-release, ``sova_CORNER.lib``
    * - ``sova_eco``
-     - 297.5 to 417.8
-     - 221.7 to 325.8
-     - 180.4 to 274.6
-     - views-eco, ``sova_CORNER.lib``
+     - 297.6 to 418.4
+     - 221.8 to 326.3
+     - 180.5 to 275.1
+     - views-eco-r8, ``sova_CORNER.lib``
 
 The mean clock arrival at the registers at SS was 334 ps with 87 ps of
-skew in ``sova`` (release-5) and 333 ps with 95 ps of skew in
-``sova_eco`` (release-6). The late change routed every signal net again,
+skew in ``sova`` (release-5) and 334 ps with 95 ps of skew in
+``sova_eco`` (release-8). The late change routed every signal net again,
 the clock's included: its models' shortest and longest insertion delays
 at SS lie 24 and 36 ps later than the frozen design's, with the mean
 arrival unchanged. A chip built for ``sova``'s models must be timed again
@@ -153,7 +153,7 @@ Port delays count from the mean clock arrival at the block's registers,
 so the budgets below hold whatever insertion delay the block's tree has.
 The written SDC names the register clock pin nearest that mean
 (``u_branch/tail_pair[225]$_SDFF_PP0_/CLK`` in views-release,
-``u_branch/error[468]$_SDFF_PP0_/CLK`` in views-eco) as the reference pin
+``u_branch/candidate[190]$_SDFF_PP0_/CLK`` in views-eco-r8) as the reference pin
 of every port delay. The block is timed with every input
 driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF, with
 35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation
@@ -227,9 +227,9 @@ instance at zero outside delay with an ideal clock at ``clk`` (setup
 slack at SS, views-release, ``read_model_SS.txt``): 1,029.6 ps on
 ``smp_``, 962.1 ps on the soft outputs, 863.4 ps on ``so_ready``, 881.6 ps
 on ``cmd_valid`` and ``cmd_data``, 881.7 ps on ``sts_ready`` and 884.4 ps
-on ``rst_n``. For ``sova_eco`` (views-eco): 1,027.4 ps on ``smp_``,
-965.7 ps on the soft outputs, 860.1 ps on ``so_ready``, 877.0 ps on
-``cmd_valid`` and ``cmd_data``, 869.0 ps on ``sts_ready`` and 888.7 ps on
+on ``rst_n``. For ``sova_eco`` (views-eco-r8): 1,027.5 ps on ``smp_``,
+967.1 ps on the soft outputs, 857.4 ps on ``so_ready``, 876.1 ps on
+``cmd_valid`` and ``cmd_data``, 868.6 ps on ``sts_ready`` and 884.9 ps on
 ``rst_n``.
 
 For flat timing, read ``sova.v`` for each instance, each corner's SPEF
@@ -256,11 +256,11 @@ an estimate whose worst path ends on an SRAM.
      - +1.8 ps
      - +1,823.3 ps
      - +1.8 ps
-   * - ``sova_eco`` (views-eco)
+   * - ``sova_eco`` (views-eco-r8)
      - +13.2 ps
-     - +4.9 ps
-     - +1,823.1 ps
-     - +4.5 ps
+     - +6.4 ps
+     - +1,823.2 ps
+     - +5.5 ps
 
 Power
 -----

@@ -55,3 +55,4 @@ signoff-950-noeco,8,sign-off,95053,86818,11809,0.0026,,0.00175,0,0,speed_grade.r
 grade-3 sova_950,8,closing ECO,95053,,11809,0.0164,,0.0016,,,speed_grade.rst
 signoff-950,8,sign-off,95053,86818,11809,0.0164,,0.0020,0,0,speed_grade.rst
 views-950,8,views,95071,,,0.0164,,0.0020,,,views.rst
+views-eco-r8,8,views,88697,,,0.0132,,0.0064,,,views.rst

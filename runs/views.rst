@@ -374,6 +374,20 @@ The models carry no on-chip variation derate: in views-est the timer gave
 ``so_valid`` 783.3 ps with the 5% derates and 746.0 ps without, and the
 SS model's arc was 746.3 ps.
 
+views-eco-r8: the late change of release 1.0.1
+---------------------------------------------
+
+``make views-sova_eco THREADS=4`` in the clean clone of commit 6fad059
+that made run release-8, on ``sova_eco``'s database of that run: exit 0,
+every view read back with no warning on a view. Insertion delays 297.6
+to 418.4 ps at SS, 221.8 to 326.3 ps at TT, 180.5 to 275.1 ps at FF. The
+netlist, SPEF and SDC read back equal to the layout: ``func`` +13.2 ps
+setup at SS and +6.4 ps hold at FF, ``shift`` +1,823.2 ps and +5.5 ps.
+The GDS read back with top cell ``sova``, 362.340 x 181.170 um. These
+replace views-eco, which were release 1.0's database's. The views' own
+timing of hold at FF is 1.2 ps over sign-off's +5.2 ps on the same
+database.
+
 views-950: the speed grade
 --------------------------
 

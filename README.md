@@ -66,7 +66,7 @@ marked.
 | static IR drop 3% per rail, 3 mW per 256x128 SRAM, 2 mW for 64x256 | 1.65% (11.6 mV) at 64.4 mW; each SRAM at its figure | 1.73% (12.1 mV) at 65.4 mW; each SRAM at its figure | 2.03% (14.2 mV) at 75.0 mW; each SRAM at its figure scaled to 950 MHz (3.353 and 2.235 mW) |
 | clock | latency 334 ps, skew 87 ps, port skew 45 ps, slew 44 ps at TT | latency 334 ps, skew 95 ps, port skew 52 ps, slew 44 ps at TT | latency 299 ps, skew 56 ps, port skew 34 ps, slew 41 ps at TT (SLVT tree) |
 | coverage and mutants | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% (patched RTL) | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% (patched RTL) |
-| GDS, LEF, timing model, netlist, constraints | each corner in its own session, read back equal to the layout (views-release) | views-eco, of release 1.0's `sova_eco` database; not yet written again for release 1.0.1 | views-950, of signoff-950's database |
+| GDS, LEF, timing model, netlist, constraints | each corner in its own session, read back equal to the layout (views-release) | views-eco-r8, of release-8's `sova_eco` database | views-950, of signoff-950's database |
 
 Each figure is sign-off's in release-8, except where a script or view
 run is named; `sova`'s equal those of release-5 to release-7. Figures that rest on the SRAMs' typical-only
@@ -101,8 +101,13 @@ spacing and end-of-line rules against held nets), so its wires differ
 from the frozen design's everywhere (59,780 nets rerouted), though no
 frozen cell moved; the patch's unchanged endpoints rest on 4,096 random
 patterns (sign-off's equivalence check of the whole netlist proves
-them); the design has no spare cells; and the hold margin at FF is
-1.8 ps on `sova` and 5.2 ps on `sova_eco`.
+them); the design has no spare cells; the hold margin at FF is
+1.8 ps on `sova`, 5.2 ps on `sova_eco` and 2.0 ps on `sova_950`, whose
+closing ECO cannot add a hold buffer, since it routes nothing; and
+the signed-off `sova_950` layout comes from a work tree whose global
+placement ran on 6 threads and detailed route on 11, where `make
+signoff` runs them on 4 and 12, so a clean build may give another
+layout.
 
 ## RTL freeze
 
