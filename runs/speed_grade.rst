@@ -263,5 +263,10 @@ stopped the stage with ``hold7359: BUFx2_ASAP7_75t_R and
 BUFx4_ASAP7_75t_R differ in layout``, and a removed wire with ``the
 swaps changed the wires``.
 
+Two more draws of the DRC deck's windows on signoff-950's database,
+``signoff run signoff/sova_950.toml --only drc --seed N -j 3`` with
+seeds 2 and 3 (run drc-950-seeds), passed as well, 141 windows each (1,825
+and 1,757 s).
+
 Open: ``make signoff`` with all three levels has not yet run from a
 clean checkout.
