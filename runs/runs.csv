@@ -56,3 +56,5 @@ grade-3 sova_950,8,closing ECO,95053,,11809,0.0164,,0.0016,,,speed_grade.rst
 signoff-950,8,sign-off,95053,86818,11809,0.0164,,0.0020,0,0,speed_grade.rst
 views-950,8,views,95071,,,0.0164,,0.0020,,,views.rst
 views-eco-r8,8,views,88697,,,0.0132,,0.0064,,,views.rst
+g3c sova_950,8,detailed route,95053,,11809,,,,,0,speed_grade.rst
+signoff-950-g3c,8,sign-off,95053,86818,11809,0.0164,,0.0020,0,0,speed_grade.rst

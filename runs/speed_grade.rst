@@ -268,5 +268,26 @@ Two more draws of the DRC deck's windows on signoff-950's database,
 seeds 2 and 3 (run drc-950-seeds), passed as well, 141 windows each (1,825
 and 1,757 s).
 
+Reproduction from a clean clone (g3c)
+-------------------------------------
+
+The work tree's global placement ran on 6 threads and its detailed
+route on 11, where ``make signoff`` runs the speed grade on 4 and 12. A
+clean clone of commit e286891 with an empty ``build/`` (the frozen
+design's floorplan and routed database copied in for the own checks and
+sign-off's frozen table) ran ``make grade-gds THREADS=8
+ROUTE_THREADS=12``, as ``make signoff`` calls it: exit 0 after 6,339 s.
+Synthesis gave the same 94,383 cells; the global placement, placement,
+tree and repair databases were byte for byte the work tree's; the
+global route's reports and guides were the same; the detailed route
+ended with 0 violations after the same counts per iteration; the
+closing ECO made the same five swaps with the same figures; and the
+final netlist and DEF were byte for byte the work tree's. The
+detailed route's thread count therefore left the layout as it was.
+``signoff run signoff/sova_950.toml -j 12`` in that clone (run
+signoff-950-g3c) ended SIGNOFF PASS sova_950 with 29 checks passed, the
+same figures as signoff-950 (``record`` compared its 15 figures with the
+recorded ones and passed; ``lock`` had nothing to compare in the clone).
+
 Open: ``make signoff`` with all three levels has not yet run from a
 clean checkout.

@@ -103,11 +103,11 @@ frozen cell moved; the patch's unchanged endpoints rest on 4,096 random
 patterns (sign-off's equivalence check of the whole netlist proves
 them); the design has no spare cells; the hold margin at FF is
 1.8 ps on `sova`, 5.2 ps on `sova_eco` and 2.0 ps on `sova_950`, whose
-closing ECO cannot add a hold buffer, since it routes nothing; and
-the signed-off `sova_950` layout comes from a work tree whose global
-placement ran on 6 threads and detailed route on 11, where `make
-signoff` runs them on 4 and 12, so a clean build may give another
-layout.
+closing ECO cannot add a hold buffer, since it routes nothing. The
+signed-off `sova_950` layout came from a work tree whose global
+placement ran on 6 threads and detailed route on 11; a clean clone with
+`make signoff`'s 4 and 12 gave the same final netlist and DEF byte for
+byte (run g3c).
 
 ## RTL freeze
 
