@@ -43,9 +43,13 @@ The 950 MHz speed grade `sova_950` (the late change's RTL at a 1052.6
 ps clock in the same outline, pins and macros) passed sign-off in the
 work tree: SIGNOFF PASS sova_950 with 29 checks and every own script
 passing on its database (run signoff-950, commit b49aec1,
-runs/speed_grade.rst). It is not yet signed off from a clean checkout:
-`make signoff` with all three levels has not run, so release 1.1 is not
-marked.
+runs/speed_grade.rst). A clean clone of commit e286891 built it again
+with `make grade-gds` as `make signoff` calls it, to the same netlist
+and DEF byte for byte, and signed it off there with the same figures
+(runs g3c and signoff-950-g3c). `make signoff` with all three levels has
+not yet run from a clean checkout, so release 1.1 is not marked; it is
+expected to take about six hours, since the three levels' detailed
+routes and sign-off runs take the memory one at a time.
 
 ## Targets and results
 
