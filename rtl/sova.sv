@@ -54,6 +54,7 @@ module sova #(
   logic [31:0] command_word;
   logic        command_ready_next;
   logic        status_space;
+  logic        header_space;
   logic        status_valid;
   logic [31:0] status_word;
   logic        status_skid_valid;
@@ -226,6 +227,9 @@ module sova #(
   end
 
   assign status_space = ~status_skid_valid;
+
+  // A header enters only where it is offered at once, never the skid register
+  assign header_space = ~status_skid_valid & (~sts_valid | sts_ready);
   assign response_on_link = (sts_valid & sts_response) | (status_skid_valid & status_skid_response);
 
   // Soft-output port with a skid register
@@ -267,6 +271,7 @@ module sova #(
     .command_word      (command_word),
     .command_ready_next(command_ready_next),
     .status_space      (status_space),
+    .header_space      (header_space),
     .response_on_link  (response_on_link),
     .status_valid      (status_valid),
     .status_response   (status_response),

@@ -9,6 +9,7 @@ module sova_packet (
   output logic         command_ready_next,
 
   input  logic         status_space,
+  input  logic         header_space,
   input  logic         response_on_link,
   output logic         status_valid,
   output logic         status_response,
@@ -423,13 +424,16 @@ module sova_packet (
   assign pass_done_free = ~pass_pending;
 
   // Pick the next packet, highest priority first
+  // A packet stays queued until its header goes onto sts_, so the pick is made
+  // again each cycle while the header waits. A later packet of higher priority
+  // then overtakes it, and a second CAPTURE_DONE merges with a waiting one.
   always_ff @(posedge clk) begin
     if (reset) begin
       sending <= 1'b0;
       send_kind <= SEND_RESET;
       send_index <= '0;
       send_length <= '0;
-    end else if (!sending) begin
+    end else if (!sending || (send_index == 4'd0 && !status_valid)) begin
       send_index <= '0;
       if (reset_pending) begin
         sending <= 1'b1;
@@ -457,7 +461,7 @@ module sova_packet (
   end
 
   assign send_end = status_valid & (send_index == send_length);
-  assign status_valid = sending & status_space;
+  assign status_valid = sending & ((send_index == 4'd0) ? header_space : status_space);
   assign status_response = send_kind == SEND_RESPONSE;
 
   // Form the status word
