@@ -183,6 +183,19 @@ Runs
        A pass without fit on a zone that holds the fitted set matches the
        vector of pass 2, pass 1 matches its own, and so do the first
        beats of pass 2.
+   * - ``status_order``
+     - ``RESET`` stands on a stalled ``sts_`` while a ``CAPTURE_DONE``, a
+       ``PASS_DONE`` and a ``STATUS`` are queued behind it, with the
+       ``STATUS_READ`` taken once after the pass and, after a reset,
+       once during it. Two whole captures complete behind ``RESET``, and
+       then a capture completes behind a ``CAPTURE_DONE`` that stands on
+       ``sts_``.
+     - none
+     - Each time the queued packets follow ``RESET`` as ``STATUS``,
+       ``PASS_DONE`` and ``CAPTURE_DONE``, and the flags are those at the
+       ``STATUS_READ``. The two captures behind ``RESET`` give a single
+       ``CAPTURE_DONE``, while the capture behind the standing one gives
+       a second.
 
 Four-state reset check
 ----------------------
@@ -200,13 +213,10 @@ check another file list.
 Not covered
 -----------
 
-The order of status packets that become ready in the same cycle is
-checked only for ``RESET``, because the bench cannot make two of the
-other kinds ready at once from outside. The merge of a second
-``CAPTURE_DONE`` is not exercised, nor is a ``KERNEL_READ`` of a running
-pass's zone at the cycle of the write-back, whose result the interface
-leaves open. The bench checks ``scan_out`` only in the four-state run,
-because after scan insertion it carries the chains.
+A ``KERNEL_READ`` of a running pass's zone at the cycle of the
+write-back is not exercised, because the interface leaves its result
+open. The bench checks ``scan_out`` only in the four-state run, because
+after scan insertion it carries the chains.
 
 Scan shift
 ----------

@@ -2080,6 +2080,123 @@ module sova_tb;
     status_read(CAPTURED, "STATUS after the capture");
   endtask
 
+  // Order and merge of status packets queued behind a stalled link
+  task automatic capture_while_held();
+    samples_gap_percent = 0;
+    samples_start_on_capture = 1'b1;
+    send_word(make_header(OP_CAPTURE, 0, 0), "CAPTURE");
+    if (samples_start_on_capture)
+      fail("capture header not seen by the sample source");
+    while (samples_mode == SAMPLES_SECTOR)
+      tick();
+
+    // Let CAPTURE_DONE be queued before the next step
+    wait_cycles(4);
+  endtask
+
+  task automatic expect_standing(input string what, input logic [31:0] header, input int limit);
+    int waited;
+    waited = 0;
+    while (!status_header_offered) begin
+      if (waited == limit)
+        fail($sformatf("%s not offered on sts_ within %0d cycles", what, limit));
+      tick();
+      waited++;
+    end
+    if (sts_valid !== 1'b1 || sts_data !== header)
+      fail($sformatf("sts_ offers %08h where %s %08h should stand", sts_data, what, header));
+  endtask
+
+  task automatic reset_behind_stall();
+    hold_status_link();
+    apply_reset(RESET_EDGES);
+    expect_standing("RESET", make_header(ST_RESET, 0, 0), 100);
+  endtask
+
+  task automatic release_status_link(input int cycles);
+    wait_cycles(cycles);
+    sts_ready_manual = 1'b0;
+  endtask
+
+  // RESET stands while CAPTURE_DONE, PASS_DONE and STATUS are queued behind it
+  task automatic queued_behind_reset(input bit read_during_pass);
+    longint header_edge;
+    int drains;
+    int flags;
+    int moved;
+    reset_behind_stall();
+    moved = status_words_moved;
+    kernel_write_original();
+    capture_while_held();
+    drains = drains_done;
+    start_pass(zone, 1'b0, 1'b0, VECTOR_PASS1);
+    header_edge = command_header_edge;
+
+    if (read_during_pass) begin
+      wait_until_cycle(header_edge + 8000);
+      say("STATUS_READ while the pass detects");
+      send_word(make_header(OP_STATUS_READ, 0, 0), "STATUS_READ during the pass");
+      flags = CAPTURED | RUNNING | DRAINING;
+    end
+
+    // Wait past the longest pass, so that PASS_DONE is queued
+    wait_drains(drains + 1, PASS_LIMIT + 400);
+    wait_until_cycle(header_edge + PASS_LIMIT);
+    if (!read_during_pass) begin
+      say("STATUS_READ after the pass");
+      send_word(make_header(OP_STATUS_READ, 0, 0), "STATUS_READ after the pass");
+      flags = CAPTURED | DECISIONS;
+    end
+    if (status_words_moved != moved || sts_data !== make_header(ST_RESET, 0, 0))
+      fail("RESET did not stand on sts_ through the capture and the pass");
+
+    say("status link released");
+    release_status_link(200);
+    expect_packet("packet 1 of RESET, STATUS, PASS_DONE, CAPTURE_DONE", reset_packet(), 100);
+    expect_packet("packet 2 of RESET, STATUS, PASS_DONE, CAPTURE_DONE", status_packet(flags), response_limit);
+    expect_packet("packet 3 of RESET, STATUS, PASS_DONE, CAPTURE_DONE", pass1_done_packet, response_limit);
+    expect_packet("packet 4 of RESET, STATUS, PASS_DONE, CAPTURE_DONE", capture_done_packet(), response_limit);
+    expect_quiet(100, "after the four queued packets");
+    say("RESET, STATUS, PASS_DONE and CAPTURE_DONE in order");
+    status_read(CAPTURED | DECISIONS, "STATUS after the queued packets");
+  endtask
+
+  task automatic run_status_order();
+    int moved;
+    begin_run(160000);
+
+    say("STATUS_READ taken after the pass, all behind RESET");
+    queued_behind_reset(1'b0);
+    say("STATUS_READ taken during the pass, all behind RESET");
+    queued_behind_reset(1'b1);
+
+    say("two captures behind RESET");
+    reset_behind_stall();
+    moved = status_words_moved;
+    capture_while_held();
+    capture_while_held();
+    if (status_words_moved != moved || sts_data !== make_header(ST_RESET, 0, 0))
+      fail("RESET did not stand on sts_ through the two captures");
+    release_status_link(50);
+    expect_reset_packet();
+    expect_packet("CAPTURE_DONE of two captures queued together", capture_done_packet(), response_limit);
+    expect_quiet(300, "second CAPTURE_DONE where two queued captures merge");
+    say("one CAPTURE_DONE for both captures");
+    status_read(CAPTURED, "STATUS after two captures");
+
+    say("second capture behind a CAPTURE_DONE that stands on sts_");
+    hold_status_link();
+    capture_while_held();
+    expect_standing("CAPTURE_DONE", make_header(ST_CAPTURE_DONE, 0, 0), 100);
+    capture_while_held();
+    release_status_link(50);
+    expect_packet("CAPTURE_DONE that stood on sts_", capture_done_packet(), 100);
+    expect_packet("CAPTURE_DONE of the capture behind it", capture_done_packet(), response_limit);
+    expect_quiet(100, "after the two CAPTURE_DONE");
+    say("one CAPTURE_DONE for each capture");
+    status_read(CAPTURED, "STATUS after the last capture");
+  endtask
+
 
   // Select and start the run
   initial begin
@@ -2152,6 +2269,7 @@ module sova_tb;
       "reset_traffic": selected = 8;
       "reset_min": selected = 9;
       "kernel_order": selected = 10;
+      "status_order": selected = 11;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -2216,6 +2334,12 @@ module sova_tb;
   initial begin
     wait (selected == 10);
     run_kernel_order();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 11);
+    run_status_order();
     finish_run();
   end
 
