@@ -379,7 +379,7 @@ clean:
 
 # Tests that CI runs, in the order of the README
 SIGNOFF_CORES ?= 6
-.PHONY: ci test-model four-state signoff-rtl signoff-early
+.PHONY: ci test-model four-state signoff-rtl signoff-rtl-eco signoff-early
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -389,6 +389,10 @@ four-state:
 
 signoff-rtl:
 	signoff run signoff/sova.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/rtl
+
+# The late change's patched RTL and bench, which sova_eco and sova_950 are built from
+signoff-rtl-eco: eco-rtl eco-tb
+	signoff run signoff/sova_eco.toml --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/rtl-eco
 
 signoff-early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/sova.toml --early $(FLOW_DIR)/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
@@ -405,4 +409,4 @@ ci-layout:
 
 # Start the layout first, as the longest job, and run the other checks beside it
 ci:
-	$(MAKE) --no-print-directory -j4 -O ci-layout signoff-rtl test-model four-state grade-check
+	$(MAKE) --no-print-directory -j4 -O ci-layout signoff-rtl signoff-rtl-eco test-model four-state grade-check

@@ -21,7 +21,12 @@ sets the clock period (1.176 ns by default). The bench define
 ``SOVA_CASE_DIR`` names the vector folder for the design's
 ``NUM_STATES``. It defaults to ``tests/cases/s16``, and ``design.json``
 sets it to ``tests/cases/s8`` for the 8-state design. The run list is in
-``tb/runs.txt`` and is copied into the bench entry of ``design.json``.
+``tb/runs.txt``. Its first twelve runs are copied into the bench entry of
+``design.json``, which the sign-off's bench check limits to twelve runs.
+The thirteenth, ``status_order``, is a second bench entry of the same
+testbench in each sign-off configuration, so the coverage and mutant
+checks run it and fail when it fails, while the bench check and the
+gate-level runs do not.
 
 Each run prints its progress, ends with ``BENCH PASS`` or stops at the
 first ``BENCH FAIL`` with the cycle and what was expected and seen. A
@@ -237,7 +242,8 @@ Late change bench
 
 The late change's bench is the frozen bench with ``eco/tb.patch``
 applied (``make eco-tb``, ``build/eco/tb/sova_tb.sv``), and runs the same
-twelve runs on the patched RTL. Its expected data come from the
+thirteen runs on the patched RTL, ``status_order`` among them as a second
+bench entry of ``signoff/sova_eco.toml`` and ``signoff/sova_950.toml``. Its expected data come from the
 reference model with the extrinsic scale, in ``tests/cases/eco``; at
 scale code 0 the model gives the frozen vectors.
 

@@ -82,8 +82,9 @@ of the 703 windows of 10 um on each design; two more draws of 141 on
 ## What is closed and what is open
 
 Closed: the specification (doc/), the bit-exact reference model and its
-vectors, the full RTL at 8 states, the self-checking testbench (twelve
-runs), the four-state reset check, the constraints by mode, the flow from
+vectors, the full RTL at 8 states, the self-checking testbench (thirteen
+runs, one of them a second bench entry since the sign-off's bench check
+takes twelve), the four-state reset check, the constraints by mode, the flow from
 synthesis to GDS with the incremental closing ECO, the sign-off of `sova`,
 the late change (RTL and bench patches, netlist patch on the frozen
 routed database, a new signal route, closing repair and a second route)
@@ -144,7 +145,10 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model tests, the four-state reset check, `signoff run
---only lock,design,bench,coverage,mutants`, and beside them the flow from
+--only lock,design,bench,coverage,mutants` on the frozen RTL, the same
+run of `signoff/sova_eco.toml` (without the lock) on the late change's
+patched RTL and bench (`make eco-rtl eco-tb`), which `sova_eco` and
+`sova_950` are built from, and beside them the flow from
 synthesis through placement in `build/ci` (which fails on an
 unconstrained endpoint, an unmatched constraint, an illegal macro or an
 unconnected supply) with the floorplan and scan check on the placed
