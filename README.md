@@ -118,7 +118,10 @@ byte (run g3c).
 
 The RTL was frozen at commit 1cfe020, and since the fitter change that
 signoff-2's setup miss called for, at commit 66f644a (the
-specification's RTL freeze section). The outline is 362.340 x 181.170
+specification's RTL freeze section). The one change since is the repair
+of the status packets' order and merge behind a stalled `sts_` (commit
+4e64fbc, runs/status_packets.rst), which the bench run `status_order`
+failed on before it; all three designs were laid out again with it. The outline is 362.340 x 181.170
 um with the PLL area of 72.468 x 54.351 um and its 3 um halo in the
 south-west corner, fixed at these figures in the Makefile. The late
 change leaves `rtl/` as it is: `eco/rtl.patch` is applied to a copy.
