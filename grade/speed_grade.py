@@ -99,6 +99,20 @@ def scripts(name, period, target):
         if source.name == "views_read.tcl":
             text = substitute(text, rf"create_clock -name clk -period {FROZEN_PERIOD_PS} ",
                               f"create_clock -name clk -period {period} ", 1, "views_read.tcl clock")
+        # Route the repaired nets incrementally at global route. The frozen stage
+        # routes the whole design again from scratch after its repair, which at
+        # 1052.6 ps gave other wires to the port paths and took setup at SS from
+        # the repair's +15.1 to -20.6 ps (rst_n into the status registers, run
+        # release-9); with the other routes kept it stayed at +15.1 ps.
+        if source.name == "global_route.tcl":
+            text = substitute(text, r"^# The changed design is routed again from scratch.*\n# incremental routing .*\n",
+                              "# The nets that repair and legalization change are routed incrementally.\n", 1,
+                              "global_route.tcl reroute comment")
+            text = substitute(text, r"^(?=repair_design )", "global_route -start_incremental\n", 1,
+                              "global_route.tcl incremental start")
+            text = substitute(text, r"^global_route -congestion_iterations 100 (-congestion_report_file "
+                              r"\$reports\.congestion_repaired\.rpt) -verbose$",
+                              r"global_route -end_incremental \1", 1, "global_route.tcl incremental end")
         hook = ROOT / "grade/hooks" / source.name
         if hook.exists():
             inserted = f"# grade/hooks/{source.name}\n" + hook.read_text().rstrip("\n") + "\n\n"
