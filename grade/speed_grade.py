@@ -17,6 +17,16 @@ ROOT = Path(__file__).resolve().parent.parent
 FROZEN_PERIOD_PS = "1176"
 
 
+SECOND_REPAIR = """estimate_parasitics -global_routing
+puts [format "after the repaired route: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+add_new_cells_to_regions
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports.congestion_second.rpt"""
+
+
 def say(message):
     print(f"speed_grade: {message}", flush=True)
 
@@ -99,11 +109,15 @@ def scripts(name, period, target):
         if source.name == "views_read.tcl":
             text = substitute(text, rf"create_clock -name clk -period {FROZEN_PERIOD_PS} ",
                               f"create_clock -name clk -period {period} ", 1, "views_read.tcl clock")
-        # Route the repaired nets incrementally at global route. The frozen stage
-        # routes the whole design again from scratch after its repair, which at
-        # 1052.6 ps gave other wires to the port paths and took setup at SS from
-        # the repair's +15.1 to -20.6 ps (rst_n into the status registers, run
-        # release-9); with the other routes kept it stayed at +15.1 ps.
+        # Route the repaired nets incrementally at global route, and repair a
+        # second time on that route. The frozen stage routes the whole design
+        # again from scratch after its repair. At 1052.6 ps that took setup at SS
+        # from the repair's +15.1 to -20.6 ps, and a third route from scratch to
+        # -45.8 ps (run release-9). The incremental route alone gave -20.4 ps on
+        # the same path (rst_n into the status registers), because the repair
+        # timed the net of its new clone without a route: routed, that net holds
+        # 62 ps of wire. The second repair sees it routed, and its hold repair
+        # may not give up setup.
         if source.name == "global_route.tcl":
             text = substitute(text, r"^# The changed design is routed again from scratch.*\n# incremental routing .*\n",
                               "# The nets that repair and legalization change are routed incrementally.\n", 1,
@@ -112,7 +126,8 @@ def scripts(name, period, target):
                               "global_route.tcl incremental start")
             text = substitute(text, r"^global_route -congestion_iterations 100 (-congestion_report_file "
                               r"\$reports\.congestion_repaired\.rpt) -verbose$",
-                              r"global_route -end_incremental \1", 1, "global_route.tcl incremental end")
+                              r"global_route -end_incremental \1\n" + SECOND_REPAIR, 1,
+                              "global_route.tcl incremental end")
         hook = ROOT / "grade/hooks" / source.name
         if hook.exists():
             inserted = f"# grade/hooks/{source.name}\n" + hook.read_text().rstrip("\n") + "\n\n"
