@@ -289,5 +289,55 @@ signoff-950-g3c) ended SIGNOFF PASS sova_950 with 29 checks passed, the
 same figures as signoff-950 (``record`` compared its 15 figures with the
 recorded ones and passed; ``lock`` had nothing to compare in the clone).
 
-Open: ``make signoff`` with all three levels has not yet run from a
-clean checkout.
+Global route after the status-packet repair (release-9)
+-------------------------------------------------------
+
+The repair of the status packets (runs/status_packets.rst) changed the
+netlist, so the speed grade was laid out again in the clean clone of
+run release-9 (runs/release.rst). Its global route, with the stage as
+grade-2 ran it, ended at -20.6 ps at SS (TNS -158 ps) although its
+repair had reached +15.1 ps. The worst paths ran from ``rst_n`` into the
+status registers:
+
+.. code-block:: text
+
+   rst_n -> input5376 -> rebuffer8664 -> _26166_ (INVx2) -> place5219 (BUFx10)
+   place5219/Y  fanout 8, 30.8 fF     wire 62.2 ps, slew 188.6 ps at clone8733/A
+   clone8733 (BUFx4, made by the repair) -> _28737_ -> _28738_ -> status_skid_data[29]
+                                                        slack -20.41 ps
+
+The repair had made ``clone8733`` and timed the net to it from its
+placement alone, and the stage then routed the whole design again from
+scratch. Each change below was judged at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of the speed grade
+     - setup at SS
+     - hold at FF
+   * - after the first route, before repair
+     - -38.6 ps
+     - +5.5 ps
+   * - the stage as before (route from scratch after the repair), commit 3419db5
+     - -20.6 ps
+     - +9.1 ps
+   * - a second repair and a third route from scratch (trial on that database)
+     - -45.8 ps
+     -
+   * - the repaired nets routed incrementally, commit 0be060c
+     - -20.4 ps
+     - +4.6 ps
+   * - then a second repair on that route and a second incremental route, commit 21199b8
+     - +15.2 ps
+     - +10.0 ps
+
+A route from scratch gives the port paths other wires each time, and the
+incremental route alone kept the clone's net as routed, with its 62 ps
+of wire. The second repair sees that net routed and mends it (62
+resized, 19 buffers), and its hold repair may not give up setup (24
+buffers). Only the speed grade's generated copy of ``global_route.tcl``
+changes (``grade/speed_grade.py``); the frozen flow's stays as it is.
+The make signoff of release-9 was stopped in the speed grade's branch
+before its detailed route, and the speed grade went on by hand with the
+recipe's commands (runs/release.rst).
