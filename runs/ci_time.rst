@@ -173,3 +173,17 @@ ci-h
 ``.ci/run`` on a clean clone of commit 5152cd2 (the speed grade's view
 constraints added to the generator's check) with an empty HOME
 (``mktemp -d``): exit 0 in 737 s.
+
+ci-9
+----
+
+``.ci/run`` on a clean clone of commit 21199b8 (the late change's
+patched RTL and bench added to ``make ci`` as ``signoff-rtl-eco``, and
+``status_order`` as a second bench entry) with an empty HOME (``mktemp
+-d``): exit 0 in 1,659 s. The run was started under ``nice -n 10`` while
+the release-9 layout used most of the machine's cores (a detailed route
+on 12 threads and a global route on 4), so its time is not that of an
+idle machine. The two mutant runs took 1,109 and 1,113 s beside each
+other; ``make signoff-rtl-eco`` alone took 5 min 22 s on the loaded
+machine before it. CI's 20-minute aim was not measured on an idle
+machine in this session.
