@@ -157,7 +157,9 @@ unconstrained endpoint, an unmatched constraint, an illegal macro or an
 unconnected supply) with the floorplan and scan check on the placed
 database, then `signoff run --early` on it. CI places with
 wirelength-driven global placement. On a clean clone with an empty HOME
-it took 599 s (run ci-release, runs/ci_time.rst). It needs `signoff`,
+it took 1,659 s beside a layout run that held most of the cores (run
+ci-9, runs/ci_time.rst); before the late change's RTL was added it took
+599 to 737 s. It needs `signoff`,
 Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3 with pytest,
 which `.ci/run` checks for and installs.
 
