@@ -321,11 +321,15 @@ own-checks-eco: check-routed-eco check-sram-power-eco scan-shift-eco four-state-
 # jobs of under 4 GB share the memory (run release-8: 34, 31 and 22 GB for the
 # three kinds). A failure of any fails the target, after all have run.
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv. The
-# peak memory of every job is in MEMORY_TABLE at the end.
+# peak memory of every job is in MEMORY_TABLE at the end. The late change's
+# patched RTL and bench are made first, because the speed grade's sign-off
+# reads that bench too: in run release-9 it started before the late change's
+# branch had patched it, and its design check failed.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := sova sova_eco sova_950
 signoff:
 	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory eco-rtl eco-tb
 	@status=0; \
 	$(MAKE) --no-print-directory grade-gds > build/signoff/sova_950_flow.log 2>&1 & grade=$$!; \
 	if $(MAKE) --no-print-directory gds; then \
