@@ -198,9 +198,13 @@ Commands
      - 0
      - ``STATUS``
 
+Field bits that a command does not use are ignored.
+
 A header whose opcode is not in this table, or whose length differs from
-the table, is a bad command: its payload is taken and discarded, and
-error ``BAD_COMMAND`` is sent.
+the table, is a bad command, and its payload is taken and discarded.
+Error ``BAD_COMMAND``, for a bad command or an unknown register, is sent
+once the packet's payload has been taken. A bad packet cut short by a
+header gives ``TRUNCATED`` and no ``BAD_COMMAND``.
 
 The parser handles one command at a time, in order. It takes at most
 one word every two cycles: ``cmd_ready`` is low for the cycle after each
@@ -208,7 +212,10 @@ word that moves. It takes no new word while the response or error of an
 earlier command is still waiting to be sent or is being sent, and no new
 header until the previous command has been carried out or refused. A
 command that waits (a ``KERNEL_WRITE`` behind a pass, see below)
-therefore holds ``cmd_ready`` low until it can go ahead.
+therefore holds ``cmd_ready`` low until it can go ahead. ``cmd_ready``
+rises within 4 cycles once nothing holds it. A ``CAPTURE`` or ``PASS``
+is decided on the block's state one edge after the edge that takes its
+header.
 
 A header that cuts a packet short and is itself bad gives two errors,
 ``TRUNCATED`` and then ``BAD_HEADER``. The opcode field of ``TRUNCATED``
@@ -218,16 +225,18 @@ is that of the cut packet, that of ``BAD_COMMAND`` is the header's own
 ``CAPTURE``
    Arms the capture. The block takes the first 36,864 samples, in order,
    from the beats with ``smp_valid`` high at the edges after the edge that
-   takes the header. The captured flag is set at the edge that takes the
-   last sample, and ``CAPTURE_DONE`` is queued one cycle later. A ``CAPTURE`` while a capture is in progress starts
-   it again from sample 0. A ``CAPTURE`` while a pass is running or
-   waiting to start is refused with ``ERROR BUSY`` and not queued. A
-   capture that is accepted clears the captured flag, the decisions flag
-   and the overflow flag (see ``STATUS``). When the 36,864th sample has
-   been written, the block sends ``CAPTURE_DONE`` and sets the captured
-   flag. Beats that arrive while no capture is armed are dropped. Beats
-   that arrive after a capture is complete are dropped and set the
-   overflow flag, during a pass too.
+   takes the header. The captured flag is set three edges after the edge
+   that takes the last sample, and ``CAPTURE_DONE`` is queued one cycle
+   later. A ``CAPTURE`` taken at or before the edge of the last sample
+   starts the capture again from sample 0, before it completes. A later
+   ``CAPTURE`` lets the capture complete, and its ``CAPTURE_DONE`` is
+   still sent, whether or not it was already queued. A ``CAPTURE`` while
+   a pass is running or waiting to start is refused with ``ERROR BUSY``
+   and not queued. A capture that is accepted clears the captured flag,
+   the decisions flag and the overflow flag (see ``STATUS``). Beats that
+   arrive while no capture is armed are dropped. Beats that arrive after
+   a capture is complete are dropped and set the overflow flag, during a
+   pass too.
 
 ``PASS``
    Starts a pass on the captured samples with the coefficient set of the
@@ -249,11 +258,15 @@ is that of the cut packet, that of ``BAD_COMMAND`` is the header's own
    An accepted pass waits until the soft-output drain of the previous
    pass is complete, because it would overwrite soft outputs that the
    decoder has not read and the decisions that its own fit uses. While it
-   waits it counts as running for every other rule. The pass reads its
-   set from the kernel store once it starts. When the pass has written
-   its last soft output, the block sends ``PASS_DONE``. If the
-   ``PASS_DONE`` of an earlier pass is still waiting to be sent, the pass
-   counts as running until that packet has gone.
+   waits it counts as running for every other rule. A pass starts within
+   4 cycles of the edge that takes its header, or of the edge that takes
+   the last beat of the drain that it waits for, and reads its set from
+   the kernel store once it starts. When the pass has written its last
+   soft output, the block queues ``PASS_DONE``. A pass ends, and no
+   longer counts as running, when its ``PASS_DONE`` is queued. If an
+   earlier ``PASS_DONE`` is still queued or on ``sts_`` when a pass has
+   written its last soft output, that pass ends two edges after the edge
+   that takes the earlier packet's header.
 
 ``KERNEL_WRITE``
    Writes a coefficient set to the zone. The 252 bits of the set are the
@@ -311,7 +324,7 @@ Status packets
      - ``KERNEL_DATA``
      - 9
      - zone in 6:1
-     - the set, packed as for ``KERNEL_WRITE``, bits 252 to 278 zero
+     - the set, packed as for ``KERNEL_WRITE``
    * - 4
      - ``CONFIG_DATA``
      - 1
@@ -327,6 +340,8 @@ Status packets
      - 0
      - code in 4:1, opcode of the command in 8:5
      -
+
+Bits that a packet does not use are sent as 0.
 
 .. list-table:: ``STATUS`` flags
    :header-rows: 1
@@ -349,7 +364,7 @@ Status packets
      - accepted ``CAPTURE``, reset
    * - 3
      - decisions: a pass has completed since the capture
-     - ``PASS_DONE``
+     - ``PASS_DONE`` queued
      - accepted ``CAPTURE``, reset
    * - 4
      - pass waiting for the drain
@@ -358,7 +373,7 @@ Status packets
    * - 5
      - pass running
      - pass start
-     - ``PASS_DONE``, reset
+     - ``PASS_DONE`` queued, reset
    * - 6
      - drain active
      - pass start
@@ -389,13 +404,23 @@ Status packets
      - ``TRUNCATED``
      - a header arrived before the previous packet's payload was complete
 
-Status packets never interleave. When several are ready at once they go
-in this order: ``RESET``, the response or error of the current command,
-``PASS_DONE``, ``CAPTURE_DONE``. The block queues at most one of each
-kind, and the parser waits while its response cannot be queued. A second
-``CAPTURE_DONE`` while one is still queued is merged with it. The
-``STATUS`` flags are sampled when the response is queued. ``sts_data``
-and ``so_data`` hold their last value while valid is low.
+Status packets never interleave. The block queues at most one packet of
+each kind, and the parser waits while its response cannot be queued. A
+packet stays queued until its header is offered on ``sts_``. Of the packets
+queued, the next header offered is that of the first in this order:
+``RESET``, the response or error of the current command, ``PASS_DONE``,
+``CAPTURE_DONE``. A packet queued later therefore goes ahead of a
+waiting packet of lower priority. A second ``CAPTURE_DONE`` while one is
+still queued is merged with it. A capture that completes while a
+``CAPTURE_DONE`` is on ``sts_`` gives a second ``CAPTURE_DONE``. The
+``STATUS`` flags are sampled when the response is queued.
+
+With ``sts_ready`` high and no packet ahead, a status packet is offered
+within 12 cycles of its cause: the edge that takes its command's last
+word, the first edge with ``rst_n`` high for ``RESET``, the edge that
+takes the last sample for ``CAPTURE_DONE``, or the end of the pass for
+``PASS_DONE``. ``sts_data`` and ``so_data`` hold their last value while
+valid is low.
 
 Configuration registers
 -----------------------
@@ -542,7 +567,7 @@ Ordering on shared resources
      - refused, ``ERROR BUSY``; the samples of the pass are untouched
    * - ``CAPTURE`` during a drain with no pass
      - accepted at once; capture writes only the capture SRAMs
-   * - ``CAPTURE`` while a capture is in progress
+   * - ``CAPTURE`` taken at or before the edge of a capture's last sample
      - the capture starts again from sample 0
    * - ``PASS`` while the previous drain is incomplete
      - accepted and held until the drain completes

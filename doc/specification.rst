@@ -240,24 +240,30 @@ which is four samples behind.
 Pass schedule
 -------------
 
-A pass is decode, kernel read, fit (when asked), write-back (when
-asked), table, detect and flush, then ``PASS_DONE``.
+A pass is decode, kernel read, fit (when asked), table with the
+write-back (when asked), detect and flush, then ``PASS_DONE``. Each phase
+starts at the edge that ends the one before. The write-back is one
+kernel-store write in the first cycle of the table.
 
-==========================================================  ==========
-phase                                                       cycles
-==========================================================  ==========
-command decode and kernel read                              16
-fit: 2,048 samples at one a cycle, plus pipeline            2,080
-expected-sample table from the set                          40
-detect: 36,864 trellis steps                                36,864
-trellis flush and soft-output latency                       120
-pass-done status                                            8
-total (limit 39,200)                                        39,128
-==========================================================  ==========
+==========================================================  =========  =========
+phase                                                       8 states   16 states
+==========================================================  =========  =========
+command decode, pass start                                  3          3
+kernel read: request and three-cycle SRAM read              4          4
+fit: replay latency 6, 2,048 samples, fitter pipeline 8     2,062      2,062
+expected-sample table: 2^(m+1) entries, pipeline 5          21         37
+detect: 36,864 samples and m + 31 flush steps               36,898     36,899
+replay, trellis and soft-output pipeline                    14         14
+pass end and ``PASS_DONE`` offered on ``sts_``              3          3
+total (limit 39,200)                                        39,005     39,022
+==========================================================  =========  =========
 
-The testbench measures the pass from the edge that takes the ``PASS``
-header to the first cycle with ``sts_valid`` high for ``PASS_DONE``,
-with ``so_ready`` held high, and prints it as ``FIGURE pass_cycles N``.
+A pass without fit skips the fit and takes 36,943 cycles at 8 states and
+36,960 at 16. The testbench measures the pass from the edge that takes
+the ``PASS`` header to the first cycle with ``sts_valid`` high for
+``PASS_DONE``, with ``so_ready`` held high, and prints it as ``FIGURE
+pass_cycles N``. A pass that waited for a drain is measured from the edge
+that takes the drain's last beat, and its first phase then takes 1 cycle.
 
 Memories
 --------
