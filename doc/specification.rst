@@ -74,7 +74,7 @@ Path metrics are 18-bit unsigned and wrap modulo 2^18. With
 M_x = (PM(p_x) + lambda_x) mod 2^18 for the two predecessors of t, the
 decision is d = 1 if (M_1 - M_0) mod 2^18 is 2^17 or more, else 0, and
 PM(t) becomes M_d. The signed value of (M_0 - M_1) mod 2^18 as an 18-bit
-number is delta, and the metric difference is its magnitude |delta|.
+number is delta, and the metric difference is its magnitude ``|delta|``.
 Every path metric is 0 before step 0. The spread of the metrics is at
 most m times the largest branch metric, 65,536 at 16 states, so the
 modulo compare is always right with 18 bits.
@@ -84,7 +84,7 @@ Survivors and reliabilities
 
 Every state keeps a survivor S of 32 bits and a reliability R_j of three
 bits for each survivor bit j. Bit 0 is the newest. With d the decision of
-t and q = min(7, |delta| >> rel_shift):
+t and q = ``min(7, |delta| >> rel_shift)``:
 
 - S'(t) bit 0 is d, and bit j is bit j-1 of S(p_d) for j = 1..31.
 - R'(t)_0 is q.
@@ -120,7 +120,7 @@ and a bit with a negative index is 0. The regressor of sample k is
 
 The fit keeps 21 accumulators of 20 bits (12 integer and 8 fraction
 bits), wrapping modulo 2^20, which start at c_i << 8. The coefficient
-read from an accumulator is its upper 12 bits, w >> 8. For k = 0..2,047:
+read from an accumulator is its upper 12 bits, w >> 8. For k = 0..2,047::
 
   yhat_k = sum of c_i x_(k,i), with the accumulators after the updates
            of samples 0 .. k-4 (none for k < 4)
