@@ -152,7 +152,7 @@ again (eco/eco_reroute.tcl), or repair on the detailed route's own
 extraction with enough margin that no closing ECO is needed.
 
 Sign-off of the detailed route without a closing ECO (signoff-950-noeco)
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 Before a third attempt, grade-2's detailed route was filled and streamed
 as it stood (``make grade-gds FINAL_INPUT=6_2_droute``, work tree at

@@ -1,5 +1,5 @@
-Order and merge of status packets behind a stalled sts_
-=======================================================
+Order and merge of status packets behind a stalled ``sts_``
+===========================================================
 
 The interface description (Status packets) sends queued packets in the
 order ``RESET``, the response of the current command, ``PASS_DONE``,

@@ -375,7 +375,7 @@ The models carry no on-chip variation derate: in views-est the timer gave
 SS model's arc was 746.3 ps.
 
 views-eco-r8: the late change of release 1.0.1
----------------------------------------------
+----------------------------------------------
 
 ``make views-sova_eco THREADS=4`` in the clean clone of commit 6fad059
 that made run release-8, on ``sova_eco``'s database of that run: exit 0,
