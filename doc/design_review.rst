@@ -176,9 +176,9 @@ Second review
 Speed grade
 -----------
 
-Faults found while building ``sova_950`` (runs/speed_grade.rst). The
-cover named is in the work tree; the clean-checkout ``make signoff`` of
-all three levels has not yet run.
+Faults found while building ``sova_950`` (runs/speed_grade.rst). G1 to
+G5 were covered in the work tree, G6 in the clean clone of run
+release-9.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +248,46 @@ all three levels has not yet run.
        (``grade/eco_vt.tcl``), with its own checks.
      - signoff-950 and ``make selftest-eco-vt``
      - passed
+   * - G6
+     - After the status-packet repair, the global route stage's repair
+       reached +15.1 ps at SS, and the route from scratch that follows it
+       read -20.6 ps (``rst_n`` into the status registers, through a
+       clone whose net the repair had timed unrouted and that holds 62 ps
+       of wire once routed).
+     - serious
+     - The speed grade routes the repaired nets incrementally and repairs
+       a second time on that route, its hold repair barred from giving up
+       setup (``grade/speed_grade.py``).
+     - release-9: +15.2 ps at global route, +21.7 ps at SS after the
+       detailed route
+     - passed
+
+After the freeze
+----------------
+
+Faults found in the frozen RTL after release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - F1
+     - With ``sts_ready`` held low, status packets left the queue for
+       the port stage's skid register before their header was offered,
+       so a later packet of higher priority could not overtake them and
+       a second ``CAPTURE_DONE`` was sent instead of merged (interface
+       description, Status packets).
+     - serious
+     - A header enters the port stage only at an edge where it goes onto
+       ``sts_``, and the pick is made again while it waits (commit
+       4e64fbc, runs/status_packets.rst).
+     - bench run ``status_order``, which fails on the RTL before the fix,
+       in coverage and mutants of every configuration, and CI
+     - passed
+
