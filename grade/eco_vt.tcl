@@ -264,6 +264,76 @@ for {set round 1} {$round <= 5} {incr round} {
     if {[llength $swaps] == $count} break
 }
 
+# Slew
+# Sign-off read up to 0.336 ns at FF, against the Liberty's 0.32 ns, on the
+# loads of two LVT buffers with fanouts of 105 and 129 (run release-9). The
+# driver of each pin within ECO_SLEW_MARGIN percent of the limit takes a faster
+# flavour, one step at a time, while hold at its pins stays within its margin.
+set slew_margin [expr {double($::env(ECO_SLEW_MARGIN))}]
+set liberty_slew_limit 320.0
+proc slew_pins {limit} {
+    set_max_transition $limit [current_design]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            if {$pin ni $pins} { lappend pins $pin }
+        }
+    }
+    return $pins
+}
+proc driver_of {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { return "" }
+    if {[get_property $pin direction] eq "output"} {
+        return [get_full_name [get_cells -of_objects $pin]]
+    }
+    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $other direction] eq "output"} {
+            return [get_full_name [get_cells -of_objects $other]]
+        }
+    }
+    return ""
+}
+set slew_threshold [expr {$liberty_slew_limit * (1.0 - $slew_margin / 100.0)}]
+set drivers {}
+set near_pins [slew_pins $slew_threshold]
+foreach pin $near_pins {
+    set driver [driver_of $pin]
+    if {$driver ne "" && $driver ni $drivers && [$block findInst $driver] ne "NULL"} {
+        lappend drivers $driver
+    }
+}
+puts [format "slew: %d pins over %.0f ps, %d drivers" [llength $near_pins] $slew_threshold [llength $drivers]]
+foreach name $drivers {
+    while {1} {
+        set from [[[$block findInst $name] getMaster] getName]
+        set to [neighbour $from faster]
+        if {$to eq ""} break
+        set before_hold [cell_slack $name hold]
+        swap $name $to
+        worst_slack -max
+        set after_hold [cell_slack $name hold]
+        if {$after_hold < $hold_margin && $after_hold < $before_hold} {
+            swap $name $from
+            worst_slack -max
+            puts [format "slew: %s kept as %s, hold at its pins would fall to %.1f ps" $name $from $after_hold]
+            break
+        }
+        lappend swaps [list $name $from $to]
+        puts "slew: $name $from -> $to"
+    }
+}
+set slew_left [slew_pins $liberty_slew_limit]
+puts [format "slew: %d pins over %.0f ps after the swaps, %d over %.0f ps" \
+    [llength [slew_pins $slew_threshold]] $slew_threshold [llength $slew_left] $liberty_slew_limit]
+set_max_transition $liberty_slew_limit [current_design]
+if {[llength $slew_left]} {
+    error "[llength $slew_left] pins over the slew limit, and no swap mends them"
+}
+
 # Bad inputs for the checks below (make selftest-eco-vt): a swap to another
 # size, or a wire removed
 if {[info exists ::env(ECO_VT_SELFTEST)]} {
