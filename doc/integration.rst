@@ -10,12 +10,11 @@ The block comes as two designs with the same outline, pins and macro
 placement. ``sova`` is the frozen design. ``sova_eco`` adds the
 extrinsic scale of the specification's Late change section as an ECO on
 the frozen layout, and is the one to integrate at 850 MHz: both are signed off
-(run release-6, runs/release.rst). A third design, ``sova_950``, is the
+(run release-9, runs/release.rst). A third design, ``sova_950``, is the
 late change at 950 MHz in the same place (section Speed grade sova_950
-below). Figures below come from run
-views-release (the views of ``sova``'s database of run release-5), run
-views-eco-r8 (the views of ``sova_eco``'s database of release 1.0.1, run
-release-8, runs/views.rst) and from the sign-off runs named beside them.
+below). Figures below come from run views-r9 (the views of the three
+designs' databases of run release-9, runs/views.rst) and from the
+sign-off runs named beside them.
 
 Hand-off views
 --------------
@@ -128,23 +127,23 @@ and ``max_clock_tree_path`` on ``clk``. Your tree must reach the block's
      - FF (ps)
      - source
    * - ``sova``
-     - 273.2 to 381.9
-     - 208.4 to 295.9
-     - 172.1 to 252.0
-     - views-release, ``sova_CORNER.lib``
+     - 290.6 to 412.6
+     - 216.0 to 322.1
+     - 175.3 to 272.0
+     - views-r9, ``sova_CORNER.lib``
    * - ``sova_eco``
-     - 297.6 to 418.4
-     - 221.8 to 326.3
-     - 180.5 to 275.1
-     - views-eco-r8, ``sova_CORNER.lib``
+     - 292.3 to 398.9
+     - 217.5 to 308.0
+     - 176.7 to 258.3
+     - views-r9, ``sova_CORNER.lib``
 
-The mean clock arrival at the registers at SS was 334 ps with 87 ps of
-skew in ``sova`` (release-5) and 334 ps with 95 ps of skew in
-``sova_eco`` (release-8). The late change routed every signal net again,
-the clock's included: its models' shortest and longest insertion delays
-at SS lie 24 and 36 ps later than the frozen design's, with the mean
-arrival unchanged. A chip built for ``sova``'s models must be timed again
-with ``sova_eco``'s.
+The mean clock arrival at the registers at SS was 333 ps with 96 ps of
+skew in ``sova`` and 334 ps with 81 ps of skew in ``sova_eco`` (both
+release-9). The late change routed every signal net again, the clock's
+included, so its models' insertion delays differ from the frozen
+design's (at SS the shortest lies 1.7 ps later and the longest 13.7 ps
+earlier), with the mean arrival unchanged. A chip built for ``sova``'s
+models must be timed again with ``sova_eco``'s.
 
 Constraints by mode
 -------------------
@@ -152,8 +151,8 @@ Constraints by mode
 Port delays count from the mean clock arrival at the block's registers,
 so the budgets below hold whatever insertion delay the block's tree has.
 The written SDC names the register clock pin nearest that mean
-(``u_branch/tail_pair[225]$_SDFF_PP0_/CLK`` in views-release,
-``u_branch/candidate[190]$_SDFF_PP0_/CLK`` in views-eco-r8) as the reference pin
+(``u_acs/metric[105]$_SDFF_PP0_/CLK`` for ``sova`` and
+``u_branch/error[386]$_SDFF_PP0_/CLK`` for ``sova_eco`` in views-r9) as the reference pin
 of every port delay. The block is timed with every input
 driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF, with
 35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation
@@ -224,13 +223,12 @@ registered.
 
 The time that each model leaves to the chip, read back in a top of one
 instance at zero outside delay with an ideal clock at ``clk`` (setup
-slack at SS, views-release, ``read_model_SS.txt``): 1,029.6 ps on
-``smp_``, 962.1 ps on the soft outputs, 863.4 ps on ``so_ready``, 881.6 ps
-on ``cmd_valid`` and ``cmd_data``, 881.7 ps on ``sts_ready`` and 884.4 ps
-on ``rst_n``. For ``sova_eco`` (views-eco-r8): 1,027.5 ps on ``smp_``,
-967.1 ps on the soft outputs, 857.4 ps on ``so_ready``, 876.1 ps on
-``cmd_valid`` and ``cmd_data``, 868.6 ps on ``sts_ready`` and 884.9 ps on
-``rst_n``.
+slack at SS, views-r9, ``read_model_SS.txt``): 1,016.6 ps on ``smp_``,
+954.1 ps on the soft outputs, 765.5 ps on ``so_ready``, 844.2 ps on
+``cmd_valid`` and ``cmd_data``, 857.8 ps on ``sts_ready`` and 900.3 ps on
+``rst_n``. For ``sova_eco``: 1,014.3 ps on ``smp_``, 958.6 ps on the soft
+outputs, 774.3 ps on ``so_ready``, 841.9 ps on ``cmd_valid`` and
+``cmd_data``, 857.5 ps on ``sts_ready`` and 892.1 ps on ``rst_n``.
 
 For flat timing, read ``sova.v`` for each instance, each corner's SPEF
 with ``read_spef -path`` and the instance's name, and the block's SDC of
@@ -251,16 +249,16 @@ an estimate whose worst path ends on an SRAM.
      - func hold FF
      - shift setup SS
      - shift hold FF
-   * - ``sova`` (views-release)
-     - +18.2 ps
-     - +1.8 ps
-     - +1,823.3 ps
-     - +1.8 ps
-   * - ``sova_eco`` (views-eco-r8)
-     - +13.2 ps
-     - +6.4 ps
-     - +1,823.2 ps
-     - +5.5 ps
+   * - ``sova`` (views-r9)
+     - +8.7 ps
+     - +0.7 ps
+     - +1,712.1 ps
+     - +0.7 ps
+   * - ``sova_eco`` (views-r9)
+     - +8.2 ps
+     - +3.6 ps
+     - +1,712.7 ps
+     - +3.6 ps
 
 Power
 -----
@@ -284,14 +282,14 @@ analysed again with them.
    :header-rows: 1
 
    * - figure
-     - ``sova`` (release-5)
-     - ``sova_eco`` (release-6)
+     - ``sova`` (release-9)
+     - ``sova_eco`` (release-9)
    * - power at the sustained workload, TT
      - 64.4 mW
-     - 65.4 mW
+     - 65.5 mW
    * - static drop in the block, worst rail
-     - 1.65% (11.6 mV)
-     - 1.73% (12.1 mV)
+     - 1.66% (11.6 mV)
+     - 1.75% (12.3 mV)
 
 The limit of 3% applies to the block alone, from the M9 feed points to
 the cells. The drop of the chip's own grid from the bumps to those points
@@ -348,7 +346,7 @@ joins each of its two ``extrinsic_scale`` flip-flops to one of the
 shortest chains, after the nearest flip-flop there on the same clock:
 ``extrinsic_scale[0]`` to chain 4 and ``extrinsic_scale[1]`` to chain 6,
 9,190 flops in all, written to
-``build/eco/flow/patch/7_1_scan_chains.txt`` (run release-8). The scan
+``build/eco/flow/patch/7_1_scan_chains.txt`` (run release-9). The scan
 shift simulation flushes every chain of both designs through the routed
 netlist (run release-8).
 
@@ -359,40 +357,39 @@ Speed grade sova_950
 ps) in the frozen design's outline, pin placement, macro placement, PLL
 area and power straps, so that it takes the same place in the chip as
 ``sova`` and ``sova_eco``. Everything above holds for it but what this
-section gives. Its figures come from sign-off run signoff-950 and from
-run views-950 (``make views-sova_950``, folder ``build/views/sova_950``,
-libraries ``sova_950_SS``, ``sova_950_TT`` and ``sova_950_FF``), both on
-the database of commit b49aec1's work tree; it has not yet been built
-from a clean checkout.
+section gives. It is not signed off: its sign-off in run release-9
+failed on slew at FF (0.333 ns against 0.32 on 34 pins), and every other
+check passed. Its figures come from that sign-off run and from run
+views-r9 (``make views-sova_950``, folder ``build/views/sova_950``,
+libraries ``sova_950_SS``, ``sova_950_TT`` and ``sova_950_FF``).
 
 - Pins: the same ports, pins, layers, positions and order as ``sova``
   (sign-off's frozen check: 0 changes against ``sova``'s routed
   database), and the same abstract outline and keep-out.
 - Clock: 1052.6 ps in ``func``; ``shift`` stays at 100 MHz. The tree is
-  built of SLVT buffers. Insertion delays from the models: 284.7 to
-  377.3 ps at SS, 219.5 to 295.0 ps at TT, 185.5 to 257.4 ps at FF. The
-  mean arrival at the registers at SS is 299 ps with 56.5 ps of skew,
-  34 ps earlier than ``sova_eco``'s, so a chip balanced for
+  built of SLVT buffers. Insertion delays from the models: 268.6 to
+  362.2 ps at SS, 207.6 to 284.6 ps at TT, 174.6 to 248.4 ps at FF. The
+  mean arrival at the registers at SS is 297 ps with 60 ps of skew,
+  37 ps earlier than ``sova_eco``'s, so a chip balanced for
   ``sova_eco`` must be timed again with these models.
 - Constraints: the port budgets in ps are ``sova``'s, out of a cycle
   that is 123.4 ps shorter; the written SDC's reference pin is
-  ``u_branch/candidate_active[1]$_DFF_P_/CLK``.
+  ``u_acs/metric_diff[13]$_SDFF_PP0_/CLK``.
 - Time that the models leave to the chip at SS (``read_model_SS.txt``):
-  848.9 ps on ``smp_``, 854.1 ps on the soft outputs, 746.3 ps on
-  ``so_ready``, 802.3 ps on ``cmd_valid`` and ``cmd_data``, 796.1 ps on
-  ``sts_ready`` and 821.3 ps on ``rst_n``.
+  868.3 ps on ``smp_``, 844.7 ps on the soft outputs, 762.6 ps on
+  ``so_ready``, 816.7 ps on ``cmd_valid`` and ``cmd_data``, 817.0 ps on
+  ``sts_ready`` and 834.6 ps on ``rst_n``.
 - Block slack, read back from the netlist, SPEF and SDC and equal to the
-  layout's: ``func`` setup +16.4 ps at SS and hold +2.0 ps at FF;
-  ``shift`` setup +1,775.5 ps at SS and hold +2.0 ps at FF.
+  layout's: ``func`` setup +21.7 ps at SS and hold +2.8 ps at FF;
+  ``shift`` setup +1,731.4 ps at SS and hold +2.8 ps at FF.
 - Power: 75.0 mW at the sustained workload at TT and 950 MHz, 2.0 mW of
   it leakage, with each SRAM at its figure scaled to the clock (3.353 mW
-  for a 256x128, 2.235 mW for the 64x256); static drop 2.03% (14.2 mV)
+  for a 256x128, 2.235 mW for the 64x256); static drop 2.01% (14.0 mV)
   with the same bumps as above.
 - Test: eight chains of 1,149 flops (chains 0 to 5, inverted at
   ``scan_out``) and 1,148 flops (chains 6 and 7, as shifted in), 9,190
-  in all (``build/sova_950/flow/4_scan_chains.txt``). 621 of them are
-  ``SDFHx1_ASAP7_75t_SL``, which behaves as the RVT flop. The scan shift
-  simulation flushed every chain through the routed netlist.
+  in all (``build/sova_950/flow/4_scan_chains.txt``). 614 of them are
+  ``SDFHx1_ASAP7_75t_SL``, which behaves as the RVT flop.
 
 What was not checked
 --------------------

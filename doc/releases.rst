@@ -53,8 +53,7 @@ Open in this release:
 Release 1.0.1
 -------------
 
-Content of the commit that adds this entry, named in the entry of the
-next release. Figures of run release-8, one ``make
+Content of commit 9bdd827. Figures of run release-8, one ``make
 signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record``
 on a clean clone of commit 6fad059 with an empty ``build/``, standing
 beside the project's checkout. The commits after 6fad059 up to this entry
@@ -96,3 +95,66 @@ Open in this release: the weaknesses of release 1.0 but the scan chains, and the
 (the late change routes every signal net again, the patch's unchanged
 endpoints rest on 4,096 random patterns, the DRC deck samples 141 of 703
 windows a run, no spare cells, hold margin of 1.8 ps at FF on ``sova``).
+
+Release 1.1
+-----------
+
+Content of the commit that adds this entry. Figures of run release-9 in
+a clean clone of the repository beside the project's checkout, with an
+empty ``build/`` at the start (runs/release.rst). ``sova`` and
+``sova_eco`` come from ``make signoff THREADS=8 ROUTE_THREADS=12
+SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` at commit 0be060c, their
+stages built by the same clone's earlier invocations of make at
+4e64fbc and 3419db5 with the same scripts and sources. ``sova_950``
+comes from the same clone with the recipe's commands run by hand at
+commit 715cba6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - result
+   * - ``sova``
+     - SIGNOFF PASS, 28 checks passed. Setup +8.7 ps at SS, hold +0.7 ps
+       at FF, 64.42 mW, static drop 1.66%, 88,790 placed cells.
+   * - ``sova_eco``
+     - SIGNOFF PASS, 29 checks passed. Setup +8.2 ps at SS, hold +3.3 ps
+       at FF, 65.45 mW, static drop 1.75%, 88,932 placed cells, 0 frozen
+       cells moved, 427 added, 285 removed.
+   * - ``sova_950``
+     - not signed off: SIGNOFF FAIL, 28 checks passed, electrical failed
+       on slew at FF (0.333 ns against 0.32 on 34 pins, in
+       signoff/pending). Setup +21.7 ps at SS at 950 MHz, hold +2.8 ps at
+       FF, 74.97 mW, static drop 2.01%, 94,872 placed cells.
+
+Every own script passed on ``sova`` and ``sova_eco``. The hand-off views of all
+three were written again from these databases (run views-r9).
+
+Changes since 1.0.1:
+
+- Status packets stay queued until their header is offered on ``sts_``,
+  so a later packet of higher priority overtakes a waiting one and a
+  second ``CAPTURE_DONE`` merges with a waiting one, as the interface
+  description states (commit 4e64fbc). The bench run ``status_order``
+  checks it and failed on the RTL before. All three designs were laid
+  out again.
+- The interface description and the specification state when a pass
+  ends, when a command is decided, the latencies of status packets, the
+  captured flag's timing and the pass schedule as the design has them.
+- CI also runs the late change's patched RTL and bench through design,
+  bench, coverage and mutants.
+- The speed grade's global route routes its repaired nets incrementally
+  and repairs a second time; its closing ECO also swaps the drivers of
+  nets near the slew limit to a faster flavour.
+- ``make signoff`` patches the late change's RTL and bench before its
+  three branches start.
+
+Open in this release: ``sova_950``'s slew miss at FF; a single ``make
+signoff`` of the three levels at this release's commit has not run; CI
+took 1,659 s on a loaded machine, over its 20-minute aim; and the
+weaknesses of release 1.0.1 (the late change routes every signal net
+again, the patch's unchanged endpoints rest on 4,096 random patterns,
+the DRC deck samples 141 of 703 windows a run, no spare cells), with
+hold margins at FF of 0.7 ps on ``sova``, 3.3 ps on ``sova_eco`` and
+2.8 ps on ``sova_950``.
+

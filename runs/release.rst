@@ -1,4 +1,4 @@
-Release runs (release-1 to release-8, noeco-1)
+Release runs (release-1 to release-9, noeco-1)
 ===============================================
 
 Each release run is ``make signoff THREADS=8 ROUTE_THREADS=12
@@ -546,3 +546,113 @@ moved cells) passed. Figures: cells moved 0, added 380, removed 284,
 resized 0, 970 nets rerouted; setup +17.4 ps at SS, hold +1.8 ps at FF;
 power 65.51 mW; static drop 1.74%; bench 39,005 cycles a pass. The late
 change's own checks did not run within the session.
+
+release-9 (release 1.1)
+-----------------------
+
+The status-packet repair (commit 4e64fbc, runs/status_packets.rst)
+changed the frozen RTL, so every level was laid out again. A clean clone
+of commit 4e64fbc, standing beside the project's checkout with
+``build/`` a link to an empty folder, ran ``make signoff THREADS=8
+ROUTE_THREADS=12 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record``. The clone was
+brought forward with ``git pull`` while it ran, and make rebuilt only
+what changed in content:
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - event
+   * - 07:09
+     - ``make signoff`` started at 4e64fbc
+   * - 07:44
+     - pulled 12aafe3 (bench run ``status_order``, CI, sign-off configurations), before any sign-off run
+   * - 08:23
+     - stopped just after ``sova``'s detailed route, because the speed grade's global route read -20.6 ps at SS; ``make gds`` by hand then ran ``sova``'s closing ECO, fill and GDS, the stages that ``make signoff`` runs
+   * - 08:38
+     - ``make signoff`` started again at 3419db5
+   * - 08:52
+     - stopped once more (``sova``'s sign-off 11 minutes in) and started again at 0be060c, with the speed grade's repaired nets routed incrementally
+   * - 09:13
+     - the speed grade's branch stopped before its detailed route (-20.4 ps at global route); ``make grade-groute`` at 21199b8 by hand (+15.2 ps), then the branch's own commands by hand, the rest of ``make signoff`` going on
+   * - 11:03
+     - the speed grade's first sign-off stopped at its design check, which found no patched bench: the late change's branch patches it only after its layout (fixed in ``make signoff`` by commit db755a0)
+   * - 11:50
+     - its second sign-off stopped after electrical failed on slew (0.336 ns at FF); ``make grade-gds`` at 715cba6 rebuilt the closing ECO with the slew swaps, fill and GDS, and its third sign-off and own checks ran with the recipe's commands
+
+So ``sova`` and ``sova_eco`` come from one ``make signoff`` (at 0be060c,
+their stages built by the earlier invocations at 4e64fbc and 3419db5 in
+the same clone, with the same scripts and sources), and ``sova_950``
+from the same clone's stages and the recipe's commands by hand at
+715cba6. ``make signoff`` itself ended with exit 2 (``make: ***
+[Makefile:329: signoff] Error 1``), because its speed grade branch had
+been stopped. A single ``make signoff`` of all three
+levels at the final commit has not run.
+
+Results::
+
+    SIGNOFF PASS sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sova_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL sova_950 (not signed off): 28 passed; failed: electrical;
+    not applicable: antenna, rebuilt, levels, faults, record
+      fail slew/func/FF: 34 pins over; worst _33378_/A 0.3331 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sova``
+     - ``sova_eco``
+     - ``sova_950``
+   * - setup at SS (TT, FF)
+     - +8.7 ps (+163.3, +241.8)
+     - +8.2 ps (+171.9, +237.1)
+     - +21.7 ps (+138.7, +176.7)
+   * - hold at FF (SS)
+     - +0.7 ps (+23.6)
+     - +3.3 ps (+25.5)
+     - +2.8 ps (+14.0)
+   * - shift setup at SS
+     - +1,712 ps
+     - +1,713 ps
+     - +1,731 ps
+   * - power at TT, static drop
+     - 64.42 mW, 1.66%
+     - 65.45 mW, 1.75%
+     - 74.97 mW, 2.01%
+   * - clock latency, skew, port skew at SS
+     - 333, 96, 49 ps
+     - 334, 81, 48 ps
+     - 297, 60, 33 ps
+   * - placed cells (synthesized)
+     - 88,790 (89,893)
+     - 88,932 (89,747)
+     - 94,872 (94,368)
+
+Routing, DRC (141 of 703 windows) and LVS passed on all three, with 0
+router violations. ``sova_eco``: 0 frozen cells moved, 427 added, 285
+removed; its two signal routes removed the wires of 90,450 and 91,031
+nets. The speed grade's detailed route ended with 0 violations and its
+closing ECO read +21.7 ps of setup at SS and +2.7 ps of hold at FF
+before it, so it made no timing swap. Its slew swaps (commit 715cba6)
+took four BUFx10 drivers from LVT to SLVT and left no pin over 0.32 ns
+on the flow's extraction, where sign-off read 0.336 ns before them and
+0.333 ns after at FF. The speed grade's sign-off at 21199b8 had failed
+electrical at SS, TT and FF (47 pins at FF); at 715cba6 SS and TT pass.
+
+Own scripts (``sova_950``'s still running at this record's commit): on each design the floorplan and scan check (chains of
+1,148 and 1,149 flops; SLVT 0.13%, 0.14% and 1.89%), the clock check,
+the SRAM power check (at 950 MHz for ``sova_950``), ``SCAN_SHIFT PASS``
+through every chain with the broken-chain case failing as it must on
+``sova``, and ``FOUR_STATE PASS``; on ``sova_eco`` and ``sova_950`` the
+macro placement check against the frozen design. ``make
+selftest-eco-vt`` at 715cba6 stopped the closing ECO on a resized cell
+and on a removed wire, as it must.
+
+Peak memory of the largest jobs (``build/memory.tsv``): the detailed
+routes 33.8 to 35.1 GB (55 to 59 minutes for the late change's and the
+speed grade's, beside other jobs), the sign-off runs 21.5 and 22.1 GB.
+
+Not run: a single ``make signoff`` of the three levels at 715cba6 or
+later; the speed grade's own stages were not rebuilt from an empty
+``build/`` at 715cba6, only from 21199b8's global route on.

@@ -58,3 +58,10 @@ views-950,8,views,95071,,,0.0164,,0.0020,,,views.rst
 views-eco-r8,8,views,88697,,,0.0132,,0.0064,,,views.rst
 g3c sova_950,8,detailed route,95053,,11809,,,,,0,speed_grade.rst
 signoff-950-g3c,8,sign-off,95053,86818,11809,0.0164,,0.0020,0,0,speed_grade.rst
+release-9 sova,8,sign-off,88790,82057,11249,0.0087,,0.0007,0,0,release.rst
+release-9 sova_eco,8,sign-off,88932,,11263,0.0082,,0.0033,0,0,release.rst
+release-9 sova_950 groute 3419db5,8,global route,94825,,11794,-0.0206,-0.1581,,0,,speed_grade.rst
+release-9 sova_950 groute 21199b8,8,global route,94869,,11798,0.0152,0,,0,,speed_grade.rst
+release-9 sova_950,8,sign-off,94872,86823,11798,0.0217,,0.0028,0,0,release.rst
+views-r9,8,views,,,,,,,,,views.rst
+ci-9,,ci,,,,,,,,,ci_time.rst

@@ -341,3 +341,26 @@ changes (``grade/speed_grade.py``); the frozen flow's stays as it is.
 The make signoff of release-9 was stopped in the speed grade's branch
 before its detailed route, and the speed grade went on by hand with the
 recipe's commands (runs/release.rst).
+
+Detailed route, closing ECO and sign-off (release-9)
+----------------------------------------------------
+
+After the global route of commit 21199b8 (+15.2 ps), the detailed route
+ended with 0 violations, and the closing ECO's extraction read +21.7 ps
+of setup at SS and +2.7 ps of hold at FF, so it swapped nothing for
+timing. Sign-off then failed electrical on slew: 47 pins at FF up to
+0.336 ns against 0.32, and a few at SS and TT, all far loads of two
+BUFx10 LVT buffers of fanout 105 and 129 (``place5018``,
+``place3243``). The closing ECO now also swaps the driver of each pin
+within 10% of the slew limit one flavour faster (commit 715cba6): four
+BUFx10 drivers went to SLVT, and the flow's extraction then read no pin
+over 0.32 ns. Sign-off at 715cba6 passed SS and TT and still failed at
+FF, 34 pins up to 0.333 ns, with every other check passing: setup
++21.7 ps at SS, hold +2.8 ps at FF, 74.97 mW, static drop 2.01%.
+
+A driver's flavour cannot mend loads that a long wire slows, and this
+stage inserts nothing. A load split at global route, as the frozen
+closing ECO splits loads, was tried on the global route's database with
+the placement's estimate only: it found no pin over 272 ps (the limit
+less 15%). It was not tried on the routed estimate nor run through the
+flow. The miss stands in signoff/pending.

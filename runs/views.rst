@@ -413,3 +413,41 @@ Not run or not checked
 - Flat timing of a chip with the block's netlist and SPEF under an
   instance path (``read_spef -path``); only the block alone was read.
 - The via resistance, which the extraction rules do not hold.
+
+views-r9: the three designs of release-9
+----------------------------------------
+
+In the clone of run release-9, ``make -j2 views-sova``, ``views-sova_eco``
+and ``views-sova_950`` with ``THREADS=2`` and ``-o`` on each final
+database and GDS (so that make rebuilt no stage), on the databases that
+release-9 signed off (``sova``, ``sova_eco``) and that it failed on slew
+(``sova_950``, commit 715cba6). Every target exited 0: every view was
+read back with no warning on a view, and the timing read back from the
+netlist, SPEF and SDC equalled the layout's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sova``
+     - ``sova_eco``
+     - ``sova_950``
+   * - insertion delay at SS (models)
+     - 290.6 to 412.6 ps
+     - 292.3 to 398.9 ps
+     - 268.6 to 362.2 ps
+   * - func setup at SS, hold at FF
+     - +8.7, +0.7 ps
+     - +8.2, +3.6 ps
+     - +21.7, +2.8 ps
+   * - shift setup at SS
+     - +1,712.1 ps
+     - +1,712.7 ps
+     - +1,731.4 ps
+   * - reference pin of the port delays
+     - ``u_acs/metric[105]``
+     - ``u_branch/error[386]``
+     - ``u_acs/metric_diff[13]``
+
+The views' hold at FF on ``sova_eco`` reads 3.6 ps against sign-off's
+3.3 ps.

@@ -16,68 +16,67 @@ anew.
 ![sova after detailed routing](doc/images/sova_final.png)
 
 The picture is the routed and filled `sova` without its power grid (run
-release-5): the capture row along the north edge, the kernel store
+release-9): the capture row along the north edge, the kernel store
 beside it with the fitter placed east of and below it, the soft-output
 row in the south-east, the trellis core on the south edge, and the PLL
 keep-out (purple) in the south-west corner, where no signal wire runs.
 `sova_eco` has the same outline, pins and macros, and no frozen cell
-moved (doc/images/sova_eco_final.png, run release-8). `sova_950`'s
-layout (doc/images/sova_950_final.png, run signoff-950's database) has
+moved (doc/images/sova_eco_final.png, run release-9). `sova_950`'s
+layout (doc/images/sova_950_final.png, run release-9) has
 the same macros, pins and keep-out, with its own placement and routing.
 The pictures are the `6_final_small.png` that the Makefile's fill stage
 writes from the final database, committed as generated.
 
 ## Status
 
-Release 1.0.1 (doc/releases.rst) is signed off. One `make signoff
-THREADS=8 ROUTE_THREADS=12 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` on a
-clean clone of commit 6fad059, standing beside this checkout with an
-empty `build/`, built both designs from synthesis to GDS and ended
-SIGNOFF PASS on `sova` and on `sova_eco`, with every own script passing
-on both and make exiting 0 (run release-8, runs/release.rst). It took
-4 h 45 min on the machine that `make signoff` needs: 15 cores and 47 GB,
-since a detailed route peaks at 34 GB and runs alone. The pending list
-is empty. The weaknesses listed below stay open.
+Release 1.1 (doc/releases.rst) is signed off for `sova` and `sova_eco`,
+and `sova_950` is not signed off. The repair of the status packets
+(commit 4e64fbc) changed the frozen RTL, so all three designs were laid
+out again in a clean clone of this repository beside this checkout,
+with `build/` empty at the start (run release-9, runs/release.rst).
+`make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_CORES=7
+SIGNOFF_FLAGS=--record` there, at commit 0be060c after two restarts,
+ended SIGNOFF PASS on `sova` (28 checks) and on `sova_eco` (29), with
+every own script passing on both.
 
-The 950 MHz speed grade `sova_950` (the late change's RTL at a 1052.6
-ps clock in the same outline, pins and macros) passed sign-off in the
-work tree: SIGNOFF PASS sova_950 with 29 checks and every own script
-passing on its database (run signoff-950, commit b49aec1,
-runs/speed_grade.rst). A clean clone of commit e286891 built it again
-with `make grade-gds` as `make signoff` calls it, to the same netlist
-and DEF byte for byte, and signed it off there with the same figures
-(runs g3c and signoff-950-g3c). `make signoff` with all three levels has
-not yet run from a clean checkout, so release 1.1 is not marked; it is
-expected to take about six hours, since the three levels' detailed
-routes and sign-off runs take the memory one at a time.
+`sova_950` took two changes to its flow while that run went on, and its
+branch was finished by hand with the recipe's commands (commits 21199b8
+and 715cba6). Its sign-off ended SIGNOFF FAIL on one check, electrical:
+slew up to 0.333 ns against 0.32 at FF on 34 far loads of two
+high-fanout buffers, while setup (+21.7 ps at SS), hold (+2.8 ps at FF),
+routing, DRC, LVS, IR drop and every other check passed. The miss stands
+in signoff/pending. Its closing ECO swaps flavours only and cannot split
+those loads, and the flow's extraction read them under the limit. A
+single `make signoff` of all three levels at the final commit has not
+run.
 
 ## Targets and results
 
-| target (block implementation specification) | `sova` (release-8) | `sova_eco` (release-8) | `sova_950` (signoff-950, commit b49aec1) |
+| target (block implementation specification) | `sova` (release-9) | `sova_eco` (release-9) | `sova_950` (release-9, not signed off) |
 |---|---|---|---|
-| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | +18.2 ps at SS (TT +196.6, FF +250.2) | +13.2 ps at SS (TT +201.3, FF +255.2) | 950 MHz (1052.6 ps): +16.4 ps at SS (TT +120.5, FF +163.5) |
-| hold at SS and FF with 8 ps | +1.8 ps at FF, +21.7 ps at SS | +5.2 ps at FF, +20.9 ps at SS | +2.0 ps at FF, +25.9 ps at SS |
-| scan shift at 100 MHz, at most eight chains | setup +1,823 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | setup +1,823 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | setup +1,775 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation |
+| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | +8.7 ps at SS (TT +163.3, FF +241.8) | +8.2 ps at SS (TT +171.9, FF +237.1) | 950 MHz (1052.6 ps): +21.7 ps at SS (TT +138.7, FF +176.7) |
+| hold at SS and FF with 8 ps | +0.7 ps at FF, +23.6 ps at SS | +3.3 ps at FF, +25.5 ps at SS | +2.8 ps at FF, +14.0 ps at SS |
+| scan shift at 100 MHz, at most eight chains | setup +1,712 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | setup +1,713 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | setup +1,731 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation |
 | pass within 39,200 cycles, one trellis step a cycle | 39,005 cycles (`bench_pass_cycles`) | 39,005 cycles at each scale | 39,005 cycles at each scale (41.06 us) |
-| about 50,000 cells, 8 to 16 states | 88,573 placed cells at 8 states (89,893 synthesized) | 88,682 placed cells (89,718 synthesized) | 95,053 placed cells (94,363 synthesized) |
-| 52% starting utilization, 2:1 outline | 52.13% at the floorplan, 362.340 x 181.170 um (goals pass) | the same outline (frozen passes) | the same outline (frozen passes), 52.78% of it at its own floorplan |
-| late change: outline, pins, macros unchanged, at most 2% of frozen cells moved | | frozen passes (ports, pins, pin order, outline); 0 cells moved of 88,573 (goal at most 1,771); 393 added, 284 removed; macros as frozen (`check_macros.py`) | a new layout: frozen passes (ports, pins, pin order, outline); macros as frozen (`check_macros.py`) |
+| about 50,000 cells, 8 to 16 states | 88,790 placed cells at 8 states (89,893 synthesized) | 88,932 placed cells (89,747 synthesized) | 94,872 placed cells (94,368 synthesized) |
+| 52% starting utilization, 2:1 outline | 52.13% at the floorplan, 362.340 x 181.170 um (goals pass) | the same outline (frozen passes) | the same outline (frozen passes), 52.79% of it at its own floorplan |
+| late change: outline, pins, macros unchanged, at most 2% of frozen cells moved | | frozen passes (ports, pins, pin order, outline); 0 cells moved (goal at most 1,771); 427 added, 285 removed; macros as frozen (`check_macros.py`) | a new layout: frozen passes (ports, pins, pin order, outline); macros as frozen (`check_macros.py`) |
 | PLL keep-out 20% x 30% with 3 um halo, no cells, no M1 to M7 | clean on the routed database; only M8, M9 and their vias cross it | the same (`check_floorplan.py --routed`) | the same |
 | pins: samples west, soft outputs east, packets north | as placed | as placed | as placed |
-| SLVT at most 25% of cells | 0.16% | 0.16% | 1.69% (clock tree, 621 scan flops, repair); leakage 2.0 mW |
+| SLVT at most 25% of cells | 0.13% | 0.14% | 1.89% (clock tree, 614 scan flops, repair, closing ECO); leakage 2.0 mW |
 | signals on M1 to M7 | routed on M2 to M7: 0 router violations; routing, DRC and LVS pass | the same | the same |
-| slew 0.32 ns, capacitance | electrical passes at every corner | electrical passes at every corner | electrical passes at every corner (worst 0.312 ns) |
-| static IR drop 3% per rail, 3 mW per 256x128 SRAM, 2 mW for 64x256 | 1.65% (11.6 mV) at 64.4 mW; each SRAM at its figure | 1.73% (12.1 mV) at 65.4 mW; each SRAM at its figure | 2.03% (14.2 mV) at 75.0 mW; each SRAM at its figure scaled to 950 MHz (3.353 and 2.235 mW) |
-| clock | latency 334 ps, skew 87 ps, port skew 45 ps, slew 44 ps at TT | latency 334 ps, skew 95 ps, port skew 52 ps, slew 44 ps at TT | latency 299 ps, skew 56 ps, port skew 34 ps, slew 41 ps at TT (SLVT tree) |
+| slew 0.32 ns, capacitance | electrical passes at every corner | electrical passes at every corner | **miss**: slew up to 0.333 ns on 34 pins at FF (SS and TT pass), in signoff/pending |
+| static IR drop 3% per rail, 3 mW per 256x128 SRAM, 2 mW for 64x256 | 1.66% (11.6 mV) at 64.4 mW; each SRAM at its figure | 1.75% (12.3 mV) at 65.5 mW; each SRAM at its figure | 2.01% (14.0 mV) at 75.0 mW; each SRAM at its figure scaled to 950 MHz (3.353 and 2.235 mW) |
+| clock | latency 333 ps, skew 96 ps, port skew 49 ps, slew 44 ps at TT | latency 334 ps, skew 81 ps, port skew 48 ps, slew 36 ps at TT | latency 297 ps, skew 60 ps, port skew 33 ps, slew 47 ps at TT (SLVT tree) |
 | coverage and mutants | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% (patched RTL) | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% (patched RTL) |
-| GDS, LEF, timing model, netlist, constraints | each corner in its own session, read back equal to the layout (views-release) | views-eco-r8, of release-8's `sova_eco` database | views-950, of signoff-950's database |
+| GDS, LEF, timing model, netlist, constraints | each corner in its own session, read back equal to the layout (views-r9) | views-r9 | views-r9 |
 
-Each figure is sign-off's in release-8, except where a script or view
-run is named; `sova`'s equal those of release-5 to release-7. Figures that rest on the SRAMs' typical-only
-timing views (paths that touch an SRAM, power and drop) are estimates.
-The DRC deck, as the command runs it on a die of this size, checked 141
-of the 703 windows of 10 um on each design; two more draws of 141 on
-`sova_eco`'s release 1.0 database passed too (run release-6-drc).
+Each figure is sign-off's in release-9 (at commit 0be060c for `sova` and
+`sova_eco`, 715cba6 for `sova_950`), except where a script or view run
+is named. Figures that rest on the SRAMs' typical-only timing views
+(paths that touch an SRAM, power and drop) are estimates. The DRC deck,
+as the command runs it on a die of this size, checked 141 of the 703
+windows of 10 um on each design.
 
 ## What is closed and what is open
 
@@ -88,31 +87,32 @@ takes twelve), the four-state reset check, the constraints by mode, the flow fro
 synthesis to GDS with the incremental closing ECO, the sign-off of `sova`,
 the late change (RTL and bench patches, netlist patch on the frozen
 routed database, a new signal route, closing repair and a second route)
-and its sign-off, and the hand-off views of both designs.
+and its sign-off, the repair of the status packets' order and merge, and
+the hand-off views of the three designs.
 
-Open: the speed grade `sova_950` passed sign-off in the work tree
-(signoff-950), after three attempts: the frozen flow at the new clock
-(-28.7 ps at global route), an SLVT clock tree and scan flops with
-setup repaired after hold (0 route violations, +2.6 ps at SS), and a
-closing ECO that only swaps cells between RVT, LVT and SLVT and so
-routes nothing (+16.4 ps at SS, hold +2.0 ps at FF), since the frozen
-closing ECO's held-net route did not converge on its layout. `make
-signoff` builds and signs off `sova_950` as a third level; that has not
-yet run from a clean checkout.
-Weaknesses: the late change routes every signal wire of
-the block again, since the incremental route with every other net held
-did not converge (runs/eco_route.rst: the router does not judge corner
-spacing and end-of-line rules against held nets), so its wires differ
-from the frozen design's everywhere (59,780 nets rerouted), though no
-frozen cell moved; the patch's unchanged endpoints rest on 4,096 random
-patterns (sign-off's equivalence check of the whole netlist proves
-them); the design has no spare cells; the hold margin at FF is
-1.8 ps on `sova`, 5.2 ps on `sova_eco` and 2.0 ps on `sova_950`, whose
-closing ECO cannot add a hold buffer, since it routes nothing. The
-signed-off `sova_950` layout came from a work tree whose global
-placement ran on 6 threads and detailed route on 11; a clean clone with
-`make signoff`'s 4 and 12 gave the same final netlist and DEF byte for
-byte (run g3c).
+Open: `sova_950` is not signed off. On release-9's layout its sign-off
+failed electrical on slew at FF (0.333 ns on 34 far loads of two
+buffers of fanout 105 and 129), which its closing ECO, a flavour swap
+that routes nothing, cannot mend; every other check passed. Splitting
+those loads needs a buffer and a route, as the frozen closing ECO does.
+A single `make signoff` of the three levels at the final commit has not
+run: release-9 restarted twice and finished the speed grade by hand.
+Weaknesses: the late change routes every signal wire of the block
+again, since the incremental route with every other net held did not
+converge (runs/eco_route.rst: the router does not judge corner spacing
+and end-of-line rules against held nets), so its wires differ from the
+frozen design's everywhere (90,450 and 91,031 nets in its two routes in
+release-9), though
+no frozen cell moved; the patch's unchanged endpoints rest on 4,096
+random patterns (sign-off's equivalence check of the whole netlist
+proves them); the design has no spare cells; the hold margin at FF is
+0.7 ps on `sova`, 3.3 ps on `sova_eco` and 2.8 ps on `sova_950`.
+`status_order` runs in
+sign-off's coverage and mutant checks only, not in its bench and
+gate-level checks, which take twelve runs. The flow's extraction reads
+slew on long high-fanout nets lower than sign-off does at FF.
+CI took 1,659 s on a loaded machine (ci-9), over its 20-minute aim; it
+was not timed on an idle one.
 
 ## RTL freeze
 
