@@ -150,8 +150,7 @@ Changes since 1.0.1:
   three branches start.
 
 Open in this release: ``sova_950``'s slew miss at FF; a single ``make
-signoff`` of the three levels at this release's commit has not run; CI
-took 1,659 s on a loaded machine, over its 20-minute aim; and the
+signoff`` of the three levels at this release's commit has not run; and the
 weaknesses of release 1.0.1 (the late change routes every signal net
 again, the patch's unchanged endpoints rest on 4,096 random patterns,
 the DRC deck samples 141 of 703 windows a run, no spare cells), with

@@ -187,3 +187,10 @@ idle machine. The two mutant runs took 1,109 and 1,113 s beside each
 other; ``make signoff-rtl-eco`` alone took 5 min 22 s on the loaded
 machine before it. CI's 20-minute aim was not measured on an idle
 machine in this session.
+
+ci-10
+-----
+
+``.ci/run`` on a clean clone of commit c5d6b3c with an empty HOME
+(``mktemp -d``), with only one scan shift simulation (one core) running
+beside it: exit 0 in 872 s. The two mutant runs took about 560 s each.

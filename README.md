@@ -111,8 +111,6 @@ proves them); the design has no spare cells; the hold margin at FF is
 sign-off's coverage and mutant checks only, not in its bench and
 gate-level checks, which take twelve runs. The flow's extraction reads
 slew on long high-fanout nets lower than sign-off does at FF.
-CI took 1,659 s on a loaded machine (ci-9), over its 20-minute aim; it
-was not timed on an idle one.
 
 ## RTL freeze
 
@@ -157,9 +155,8 @@ unconstrained endpoint, an unmatched constraint, an illegal macro or an
 unconnected supply) with the floorplan and scan check on the placed
 database, then `signoff run --early` on it. CI places with
 wirelength-driven global placement. On a clean clone with an empty HOME
-it took 1,659 s beside a layout run that held most of the cores (run
-ci-9, runs/ci_time.rst); before the late change's RTL was added it took
-599 to 737 s. It needs `signoff`,
+it took 872 s with one other job on the machine (run ci-10,
+runs/ci_time.rst). It needs `signoff`,
 Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3 with pytest,
 which `.ci/run` checks for and installs.
 
