@@ -127,7 +127,7 @@ commit 715cba6.
        signoff/pending). Setup +21.7 ps at SS at 950 MHz, hold +2.8 ps at
        FF, 74.97 mW, static drop 2.01%, 94,872 placed cells.
 
-Every own script passed on ``sova`` and ``sova_eco``. The hand-off views of all
+Every own script passed on the three designs. The hand-off views of all
 three were written again from these databases (run views-r9).
 
 Changes since 1.0.1:

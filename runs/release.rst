@@ -640,7 +640,7 @@ on the flow's extraction, where sign-off read 0.336 ns before them and
 0.333 ns after at FF. The speed grade's sign-off at 21199b8 had failed
 electrical at SS, TT and FF (47 pins at FF); at 715cba6 SS and TT pass.
 
-Own scripts (``sova_950``'s still running at this record's commit): on each design the floorplan and scan check (chains of
+Own scripts: on each design the floorplan and scan check (chains of
 1,148 and 1,149 flops; SLVT 0.13%, 0.14% and 1.89%), the clock check,
 the SRAM power check (at 950 MHz for ``sova_950``), ``SCAN_SHIFT PASS``
 through every chain with the broken-chain case failing as it must on

@@ -44,8 +44,8 @@ branch was finished by hand with the recipe's commands (commits 21199b8
 and 715cba6). Its sign-off ended SIGNOFF FAIL on one check, electrical:
 slew up to 0.333 ns against 0.32 at FF on 34 far loads of two
 high-fanout buffers, while setup (+21.7 ps at SS), hold (+2.8 ps at FF),
-routing, DRC, LVS, IR drop and every other check passed. The miss stands
-in signoff/pending. Its closing ECO swaps flavours only and cannot split
+routing, DRC, LVS, IR drop and every other check passed, and so did
+every own script on its database. The miss stands in signoff/pending. Its closing ECO swaps flavours only and cannot split
 those loads, and the flow's extraction read them under the limit. A
 single `make signoff` of all three levels at the final commit has not
 run.
