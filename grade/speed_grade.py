@@ -20,6 +20,9 @@ FROZEN_PERIOD_PS = "1176"
 SECOND_REPAIR = """estimate_parasitics -global_routing
 puts [format "after the repaired route: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 global_route -start_incremental
+set_max_fanout 64 [current_design]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+report_check_types -max_fanout -violators
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
 add_new_cells_to_regions
@@ -118,6 +121,12 @@ def scripts(name, period, target):
         # timed the net of its new clone without a route: routed, that net holds
         # 62 ps of wire. The second repair sees it routed, and its hold repair
         # may not give up setup.
+        # The second repair also bounds fanout at 64. Sign-off read slew up to
+        # 0.333 ns at FF, against 0.32, on the far loads of two placement
+        # buffers of fanout 105 and 129, and 284 to 289 ps on three more of
+        # fanout 110 to 133; no net of fanout 100 or less read over 270 ps
+        # (run release-9). The flow's estimate read all of them under the
+        # limit, so the bound is on fanout.
         if source.name == "global_route.tcl":
             text = substitute(text, r"^# The changed design is routed again from scratch.*\n# incremental routing .*\n",
                               "# The nets that repair and legalization change are routed incrementally.\n", 1,
