@@ -22,7 +22,7 @@ puts [format "after the repaired route: setup %.1f ps, hold %.1f ps" [worst_slac
 global_route -start_incremental
 set_max_fanout 64 [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
-report_check_types -max_fanout -violators
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
 add_new_cells_to_regions
@@ -126,7 +126,10 @@ def scripts(name, period, target):
         # buffers of fanout 105 and 129, and 284 to 289 ps on three more of
         # fanout 110 to 133; no net of fanout 100 or less read over 270 ps
         # (run release-9). The flow's estimate read all of them under the
-        # limit, so the bound is on fanout.
+        # limit, so the bound is on fanout. The repair drives each group of
+        # loads from a BUFx2 and does not size the buffers it makes: alone, it
+        # left 2,712 pins at up to 448 ps at global route (run fanout-1), so it
+        # runs a second time, which sizes them.
         if source.name == "global_route.tcl":
             text = substitute(text, r"^# The changed design is routed again from scratch.*\n# incremental routing .*\n",
                               "# The nets that repair and legalization change are routed incrementally.\n", 1,
