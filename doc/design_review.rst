@@ -177,7 +177,7 @@ Speed grade
 -----------
 
 Faults found while building ``sova_950`` (runs/speed_grade.rst). G1 to
-G5 were covered in the work tree, G6 in the clean clone of run
+G5 were covered in the work tree, G6 and G7 in the clean clone of run
 release-9.
 
 .. list-table::
@@ -260,6 +260,18 @@ release-9.
        setup (``grade/speed_grade.py``).
      - release-9: +15.2 ps at global route, +21.7 ps at SS after the
        detailed route
+     - passed
+   * - G7
+     - Sign-off of release-9's layout read slew up to 0.333 ns at FF,
+       against 0.32, on the far loads of two placement buffers of fanout
+       105 and 129, where the flow's extraction read every pin under the
+       limit; the closing ECO, which swaps flavours and routes nothing,
+       could not split the loads.
+     - serious
+     - The speed grade's second repair at global route bounds fanout at
+       64 and runs ``repair_design`` twice, so that the buffers it makes
+       are sized (``grade/speed_grade.py``).
+     - fanout-2: electrical passes at every corner, SIGNOFF PASS
      - passed
 
 After the freeze

@@ -11,10 +11,12 @@ placement. ``sova`` is the frozen design. ``sova_eco`` adds the
 extrinsic scale of the specification's Late change section as an ECO on
 the frozen layout, and is the one to integrate at 850 MHz: both are signed off
 (run release-9, runs/release.rst). A third design, ``sova_950``, is the
-late change at 950 MHz in the same place (section Speed grade sova_950
-below). Figures below come from run views-r9 (the views of the three
-designs' databases of run release-9, runs/views.rst) and from the
-sign-off runs named beside them.
+late change at 950 MHz in the same place, signed off in run fanout-2
+(section Speed grade sova_950 below). Figures below come from run
+views-r9 (the views of the three designs' databases of run release-9,
+runs/views.rst), for ``sova_950`` from run views-f2 (the views of its
+database of run fanout-2), and from the sign-off runs named beside
+them.
 
 Hand-off views
 --------------
@@ -357,34 +359,33 @@ Speed grade sova_950
 ps) in the frozen design's outline, pin placement, macro placement, PLL
 area and power straps, so that it takes the same place in the chip as
 ``sova`` and ``sova_eco``. Everything above holds for it but what this
-section gives. It is not signed off: its sign-off in run release-9
-failed on slew at FF (0.333 ns against 0.32 on 34 pins), and every other
-check passed. Its figures come from that sign-off run and from run
-views-r9 (``make views-sova_950``, folder ``build/views/sova_950``,
-libraries ``sova_950_SS``, ``sova_950_TT`` and ``sova_950_FF``).
+section gives. It is signed off (run fanout-2, runs/speed_grade.rst),
+and its figures come from that sign-off run and from run views-f2
+(``make views-sova_950``, folder ``build/views/sova_950``, libraries
+``sova_950_SS``, ``sova_950_TT`` and ``sova_950_FF``).
 
 - Pins: the same ports, pins, layers, positions and order as ``sova``
   (sign-off's frozen check: 0 changes against ``sova``'s routed
   database), and the same abstract outline and keep-out.
 - Clock: 1052.6 ps in ``func``; ``shift`` stays at 100 MHz. The tree is
-  built of SLVT buffers. Insertion delays from the models: 268.6 to
-  362.2 ps at SS, 207.6 to 284.6 ps at TT, 174.6 to 248.4 ps at FF. The
-  mean arrival at the registers at SS is 297 ps with 60 ps of skew,
-  37 ps earlier than ``sova_eco``'s, so a chip balanced for
+  built of SLVT buffers. Insertion delays from the models: 268.5 to
+  362.4 ps at SS, 207.4 to 284.3 ps at TT, 174.6 to 248.1 ps at FF. The
+  mean arrival at the registers at SS is 298 ps with 60 ps of skew,
+  36 ps earlier than ``sova_eco``'s, so a chip balanced for
   ``sova_eco`` must be timed again with these models.
 - Constraints: the port budgets in ps are ``sova``'s, out of a cycle
   that is 123.4 ps shorter; the written SDC's reference pin is
-  ``u_acs/metric_diff[13]$_SDFF_PP0_/CLK``.
+  ``u_branch/error[386]$_SDFF_PP0_/CLK``.
 - Time that the models leave to the chip at SS (``read_model_SS.txt``):
-  868.3 ps on ``smp_``, 844.7 ps on the soft outputs, 762.6 ps on
-  ``so_ready``, 816.7 ps on ``cmd_valid`` and ``cmd_data``, 817.0 ps on
+  867.3 ps on ``smp_``, 847.1 ps on the soft outputs, 758.2 ps on
+  ``so_ready``, 814.3 ps on ``cmd_valid`` and ``cmd_data``, 818.3 ps on
   ``sts_ready`` and 834.6 ps on ``rst_n``.
 - Block slack, read back from the netlist, SPEF and SDC and equal to the
-  layout's: ``func`` setup +21.7 ps at SS and hold +2.8 ps at FF;
-  ``shift`` setup +1,731.4 ps at SS and hold +2.8 ps at FF.
+  layout's: ``func`` setup +15.1 ps at SS and hold +2.9 ps at FF;
+  ``shift`` setup +1,732.0 ps at SS and hold +2.9 ps at FF.
 - Power: 75.0 mW at the sustained workload at TT and 950 MHz, 2.0 mW of
   it leakage, with each SRAM at its figure scaled to the clock (3.353 mW
-  for a 256x128, 2.235 mW for the 64x256); static drop 2.01% (14.0 mV)
+  for a 256x128, 2.235 mW for the 64x256); static drop 2.01% (14.1 mV)
   with the same bumps as above.
 - Test: eight chains of 1,149 flops (chains 0 to 5, inverted at
   ``scan_out``) and 1,148 flops (chains 6 and 7, as shifted in), 9,190

@@ -99,7 +99,7 @@ windows a run, no spare cells, hold margin of 1.8 ps at FF on ``sova``).
 Release 1.1
 -----------
 
-Content of the commit that adds this entry. Figures of run release-9 in
+Content of commit c5d6b3c. Figures of run release-9 in
 a clean clone of the repository beside the project's checkout, with an
 empty ``build/`` at the start (runs/release.rst). ``sova`` and
 ``sova_eco`` come from ``make signoff THREADS=8 ROUTE_THREADS=12
@@ -157,3 +157,53 @@ the DRC deck samples 141 of 703 windows a run, no spare cells), with
 hold margins at FF of 0.7 ps on ``sova``, 3.3 ps on ``sova_eco`` and
 2.8 ps on ``sova_950``.
 
+Release 1.2
+-----------
+
+Content of the commit that adds this entry. ``sova`` and ``sova_eco``
+are release 1.1's: no file that their flow, sign-off or own scripts
+read has changed since commit 0be060c, so their figures are run
+release-9's. ``sova_950`` comes from run fanout-2 in the same clone as
+release-9: its global route, detailed route, closing ECO and fill at
+commit 297d234, from release-9's tree database, and its sign-off with
+``--record`` and its own scripts at commit a725682 (runs/speed_grade.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - result
+   * - ``sova``
+     - SIGNOFF PASS, 28 checks passed (release-9). Setup +8.7 ps at SS,
+       hold +0.7 ps at FF, 64.42 mW, static drop 1.66%, 88,790 placed
+       cells.
+   * - ``sova_eco``
+     - SIGNOFF PASS, 29 checks passed (release-9). Setup +8.2 ps at SS,
+       hold +3.3 ps at FF, 65.45 mW, static drop 1.75%, 88,932 placed
+       cells, 0 frozen cells moved, 427 added, 285 removed.
+   * - ``sova_950``
+     - SIGNOFF PASS, 29 checks passed (fanout-2). Setup +15.1 ps at SS
+       at 950 MHz, hold +2.9 ps at FF, 75.00 mW, static drop 2.01%,
+       95,136 placed cells.
+
+Every own script passed on the three designs. The views of ``sova_950``
+were written again from its new database (run views-f2); those of
+``sova`` and ``sova_eco`` are views-r9's.
+
+Changes since 1.1:
+
+- The speed grade's second repair at global route bounds fanout at 64
+  and runs ``repair_design`` twice, so that the buffers it makes are
+  sized (commits d73e1a9 and 297d234). The five nets that had read over
+  270 ps of slew at FF at sign-off were placement buffers with fanouts
+  of 105 to 133. Slew now passes at every corner, and
+  signoff/pending is empty.
+
+Open in this release: a single ``make signoff`` of the three levels at
+this release's commit has not run, and ``sova_950``'s stages before the
+global route were not run again at the commits that bound its fanout,
+whose changes begin at the global route; the weaknesses of release 1.1
+(the late change routes every signal net again, the patch's unchanged
+endpoints rest on 4,096 random patterns, the DRC deck samples 141 of
+703 windows a run, no spare cells), with hold margins at FF of 0.7 ps
+on ``sova``, 3.3 ps on ``sova_eco`` and 2.9 ps on ``sova_950``.

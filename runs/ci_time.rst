@@ -194,3 +194,10 @@ ci-10
 ``.ci/run`` on a clean clone of commit c5d6b3c with an empty HOME
 (``mktemp -d``), with only one scan shift simulation (one core) running
 beside it: exit 0 in 872 s. The two mutant runs took about 560 s each.
+
+ci-11
+-----
+
+``.ci/run`` on a clean clone of commit d73e1a9 (the speed grade's fanout
+bound) with an empty HOME (``mktemp -d``), with a global route on four
+threads beside it: exit 0 in 730 s.

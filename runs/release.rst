@@ -656,3 +656,9 @@ speed grade's, beside other jobs), the sign-off runs 21.5 and 22.1 GB.
 Not run: a single ``make signoff`` of the three levels at 715cba6 or
 later; the speed grade's own stages were not rebuilt from an empty
 ``build/`` at 715cba6, only from 21199b8's global route on.
+
+After release-9, ``sova_950`` was laid out again in the same clone from
+its tree database, with the fanout bound of commits d73e1a9 and 297d234,
+and signed off (run fanout-2, runs/speed_grade.rst): SIGNOFF PASS, 29
+checks, at commit a725682. The figures of ``sova_950`` above are those
+of the layout that failed.

@@ -65,3 +65,9 @@ release-9 sova_950 groute 21199b8,8,global route,94869,,11798,0.0152,0,,0,,speed
 release-9 sova_950,8,sign-off,94872,86823,11798,0.0217,,0.0028,0,0,release.rst
 views-r9,8,views,,,,,,,,,views.rst
 ci-9,,ci,,,,,,,,,ci_time.rst
+fanout-1 sova_950 groute d73e1a9,8,global route,94992,,11808,0.0099,0,0.0100,0,,speed_grade.rst
+fanout-2 sova_950 groute 297d234,8,global route,95133,,11854,0.0110,0,0.0091,0,,speed_grade.rst
+fanout-2 sova_950,8,sign-off,95136,86823,11854,0.0151,,0.0029,0,0,speed_grade.rst
+views-f2 sova_950,8,views,,,,,,,,,views.rst
+ci-10,,ci,,,,,,,,,ci_time.rst
+ci-11,,ci,,,,,,,,,ci_time.rst

@@ -13,18 +13,18 @@ sova,synth_cells,89893
 sova,timed_endpoints,50537
 sova,wire_length_um,531328
 sova_950,bench_pass_cycles,39005
-sova_950,cell_area_um2,11798.2
+sova_950,cell_area_um2,11853.7
 sova_950,core_area_um2,65059.3
 sova_950,die_area_um2,65645.1
 sova_950,excepted_endpoints,0
 sova_950,exceptions,1
-sova_950,hold_slack_ns,0.002834
+sova_950,hold_slack_ns,0.002911
 sova_950,period_ns,1.0526
-sova_950,power_mw,74.9703
-sova_950,setup_slack_ns,0.0217
+sova_950,power_mw,74.9993
+sova_950,setup_slack_ns,0.015068
 sova_950,synth_cells,94368
 sova_950,timed_endpoints,50547
-sova_950,wire_length_um,552884
+sova_950,wire_length_um,554523
 sova_eco,bench_pass_cycles,39005
 sova_eco,cell_area_um2,11263.3
 sova_eco,core_area_um2,65059.3

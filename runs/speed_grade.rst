@@ -364,3 +364,78 @@ closing ECO splits loads, was tried on the global route's database with
 the placement's estimate only: it found no pin over 272 ps (the limit
 less 15%). It was not tried on the routed estimate nor run through the
 flow. The miss stands in signoff/pending.
+
+Fanout bound at global route (fanout-1, fanout-2)
+-------------------------------------------------
+
+Sign-off's FF parasitics of the release-9 database, timed again with the
+same Liberty and constraints, put 239 pins over 270 ps, all of them on
+five nets, each a BUFx10 placement buffer with a fanout over 100:
+
+.. code-block:: text
+
+   net        fanout  driver                 pins over 270 ps  worst slew at FF
+   net5018       105  place5018 (BUFx10 SLVT)        50           333.1 ps
+   net3243       129  place3243 (BUFx10 SLVT)        72           318.6 ps
+   net2699       133  place2699 (BUFx10 SLVT)        61           289.5 ps
+   net5016       127  place5016 (BUFx10 SLVT)        40           288.5 ps
+   net5082       110  place5082 (BUFx10 LVT)         16           283.5 ps
+
+No net of fanout 100 or less read over 270 ps; 101 nets had a fanout
+over 64, every one a buffer that the placement's repair had made. After
+the closing ECO's swaps the flow's extraction read every pin of these
+nets under the limit, so the speed
+grade's second repair at global route (inside the incremental route,
+commit d73e1a9) bounds fanout at 64 with ``set_max_fanout`` and runs
+``repair_design``. Both runs started from the release-9 clone's tree
+database (``5_cts.odb``) and ran the global route stage again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (commit)
+     - second repair
+     - setup at SS
+     - hold at FF
+     - slew, capacitance at global route
+   * - fanout-1 (d73e1a9)
+     - 101 fanout violations, 122 buffers in 102 nets
+     - +9.9 ps
+     - +10.0 ps
+     - 2,712 pins over 320 ps, up to 447.8 ps
+   * - fanout-2 (297d234)
+     - the same, then a second ``repair_design``: 89 slew violations,
+       141 buffers in 70 nets, 74 cells resized
+     - +11.0 ps
+     - +9.1 ps
+     - none
+
+In fanout-1 each group of up to 64 loads hung on a BUFx2 that the repair
+had just made, and one pass of ``repair_design`` does not size the
+buffers it makes. fanout-2 runs it twice. Its global route had no
+overflow (12.33% of the routing resources used, 685,989 um of wire) and
+95,133 cells.
+
+fanout-2 went on with ``make grade-gds ROUTE_THREADS=12`` in the same
+clone. The detailed route ended with 0 violations. The closing ECO's
+extraction read -5.0 ps of setup at SS and +2.3 ps of hold at FF. Seven
+flavour swaps took setup to +15.1 ps. One driver (``u_branch/place4048``,
+BUFx5) went to SLVT for slew, which left no pin over 288 ps on the
+flow's extraction.
+
+``signoff run signoff/sova_950.toml -j 12 --record`` on that database
+(commit 297d234) failed only on the two pending rows of release-9's
+slew miss, which had nothing left to fail: slew passed at every corner
+in both modes. With the rows removed (commit a725682), the same command
+ended SIGNOFF PASS, 29 checks passed: setup +15.1 ps at SS (TT +137.3,
+FF +176.3), hold +2.9 ps at FF (+12.9 at SS), shift setup +1,732.0 ps
+at SS, 75.00 mW (2.0 mW leakage), static drop 2.01% (14.1 mV on VSS),
+95,136 placed cells, 0 router and DRC violations. Every own script
+passed on the same database: the floorplan and scan check (chains of
+1,148 and 1,149 flops, SLVT 1.89% of 95,133 cells), the clock check,
+the macro placement check against ``sova``, the SRAM power check at
+950 MHz, ``SCAN_SHIFT PASS`` (1,703 s) and ``FOUR_STATE PASS``.
+
+The speed grade's stages before the global route were not run again at
+these commits: the global route started from release-9's tree database,
+whose inputs d73e1a9 and 297d234 do not change.

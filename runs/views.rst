@@ -451,3 +451,34 @@ netlist, SPEF and SDC equalled the layout's.
 
 The views' hold at FF on ``sova_eco`` reads 3.6 ps against sign-off's
 3.3 ps.
+
+views-f2: the speed grade after the fanout bound
+------------------------------------------------
+
+In the clone of run release-9, ``make -j2 views-sova_950 THREADS=2`` with
+``-o`` on the final database and GDS of run fanout-2, the database that
+sign-off passed (runs/speed_grade.rst), after the views of views-r9 were
+moved aside so that every view was written again. The target exited 0:
+every view was read back with no warning on a view, and the timing read
+back from the netlist, SPEF and SDC equalled the layout's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sova_950``
+   * - insertion delay (models)
+     - 268.5 to 362.4 ps at SS, 207.4 to 284.3 ps at TT, 174.6 to
+       248.1 ps at FF
+   * - func setup at SS, hold at FF
+     - +15.1, +2.9 ps
+   * - shift setup at SS
+     - +1,732.0 ps
+   * - reference pin of the port delays
+     - ``u_branch/error[386]``
+   * - time left to the chip at SS (``read_model_SS.txt``)
+     - 867.3 ps on ``smp_``, 847.1 ps on the soft outputs, 758.2 ps on
+       ``so_ready``, 814.3 ps on ``cmd_valid`` and ``cmd_data``,
+       818.3 ps on ``sts_ready``, 834.6 ps on ``rst_n``
+
+The views of ``sova`` and ``sova_eco`` are those of views-r9.

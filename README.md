@@ -22,15 +22,14 @@ row in the south-east, the trellis core on the south edge, and the PLL
 keep-out (purple) in the south-west corner, where no signal wire runs.
 `sova_eco` has the same outline, pins and macros, and no frozen cell
 moved (doc/images/sova_eco_final.png, run release-9). `sova_950`'s
-layout (doc/images/sova_950_final.png, run release-9) has
+layout (doc/images/sova_950_final.png, run fanout-2) has
 the same macros, pins and keep-out, with its own placement and routing.
 The pictures are the `6_final_small.png` that the Makefile's fill stage
 writes from the final database, committed as generated.
 
 ## Status
 
-Release 1.1 (doc/releases.rst) is signed off for `sova` and `sova_eco`,
-and `sova_950` is not signed off. The repair of the status packets
+Release 1.2 (doc/releases.rst) is signed off for all three designs. The repair of the status packets
 (commit 4e64fbc) changed the frozen RTL, so all three designs were laid
 out again in a clean clone of this repository beside this checkout,
 with `build/` empty at the start (run release-9, runs/release.rst).
@@ -39,41 +38,42 @@ SIGNOFF_FLAGS=--record` there, at commit 0be060c after two restarts,
 ended SIGNOFF PASS on `sova` (28 checks) and on `sova_eco` (29), with
 every own script passing on both.
 
-`sova_950` took two changes to its flow while that run went on, and its
-branch was finished by hand with the recipe's commands (commits 21199b8
-and 715cba6). Its sign-off ended SIGNOFF FAIL on one check, electrical:
-slew up to 0.333 ns against 0.32 at FF on 34 far loads of two
-high-fanout buffers, while setup (+21.7 ps at SS), hold (+2.8 ps at FF),
-routing, DRC, LVS, IR drop and every other check passed, and so did
-every own script on its database. The miss stands in signoff/pending. Its closing ECO swaps flavours only and cannot split
-those loads, and the flow's extraction read them under the limit. A
-single `make signoff` of all three levels at the final commit has not
-run.
+`sova_950` took changes to its flow during and after that run, and its
+branch was finished by hand with the recipe's commands in the same
+clone. Its release-9 layout failed sign-off on slew at FF (0.333 ns
+against 0.32 on the far loads of two placement buffers of fanout 105
+and 129). The speed grade's second repair at global route now bounds
+fanout at 64 (commits d73e1a9 and 297d234). From release-9's tree
+database, its global route, detailed route, closing ECO and fill ran
+again (run fanout-2, runs/speed_grade.rst), and `signoff run
+signoff/sova_950.toml --record` at commit a725682 ended SIGNOFF PASS
+(29 checks), with every own script passing on its database. A single
+`make signoff` of all three levels at the final commit has not run.
 
 ## Targets and results
 
-| target (block implementation specification) | `sova` (release-9) | `sova_eco` (release-9) | `sova_950` (release-9, not signed off) |
+| target (block implementation specification) | `sova` (release-9) | `sova_eco` (release-9) | `sova_950` (fanout-2) |
 |---|---|---|---|
-| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | +8.7 ps at SS (TT +163.3, FF +241.8) | +8.2 ps at SS (TT +171.9, FF +237.1) | 950 MHz (1052.6 ps): +21.7 ps at SS (TT +138.7, FF +176.7) |
-| hold at SS and FF with 8 ps | +0.7 ps at FF, +23.6 ps at SS | +3.3 ps at FF, +25.5 ps at SS | +2.8 ps at FF, +14.0 ps at SS |
-| scan shift at 100 MHz, at most eight chains | setup +1,712 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | setup +1,713 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | setup +1,731 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation |
+| clock 850 MHz at SS, setup with 35 ps uncertainty and 5% OCV | +8.7 ps at SS (TT +163.3, FF +241.8) | +8.2 ps at SS (TT +171.9, FF +237.1) | 950 MHz (1052.6 ps): +15.1 ps at SS (TT +137.3, FF +176.3) |
+| hold at SS and FF with 8 ps | +0.7 ps at FF, +23.6 ps at SS | +3.3 ps at FF, +25.5 ps at SS | +2.9 ps at FF, +12.9 ps at SS |
+| scan shift at 100 MHz, at most eight chains | setup +1,712 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | setup +1,713 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation | setup +1,732 ps at SS; 8 chains of 1,148 or 1,149 flops, flushed in simulation |
 | pass within 39,200 cycles, one trellis step a cycle | 39,005 cycles (`bench_pass_cycles`) | 39,005 cycles at each scale | 39,005 cycles at each scale (41.06 us) |
-| about 50,000 cells, 8 to 16 states | 88,790 placed cells at 8 states (89,893 synthesized) | 88,932 placed cells (89,747 synthesized) | 94,872 placed cells (94,368 synthesized) |
+| about 50,000 cells, 8 to 16 states | 88,790 placed cells at 8 states (89,893 synthesized) | 88,932 placed cells (89,747 synthesized) | 95,136 placed cells (94,368 synthesized) |
 | 52% starting utilization, 2:1 outline | 52.13% at the floorplan, 362.340 x 181.170 um (goals pass) | the same outline (frozen passes) | the same outline (frozen passes), 52.79% of it at its own floorplan |
 | late change: outline, pins, macros unchanged, at most 2% of frozen cells moved | | frozen passes (ports, pins, pin order, outline); 0 cells moved (goal at most 1,771); 427 added, 285 removed; macros as frozen (`check_macros.py`) | a new layout: frozen passes (ports, pins, pin order, outline); macros as frozen (`check_macros.py`) |
 | PLL keep-out 20% x 30% with 3 um halo, no cells, no M1 to M7 | clean on the routed database; only M8, M9 and their vias cross it | the same (`check_floorplan.py --routed`) | the same |
 | pins: samples west, soft outputs east, packets north | as placed | as placed | as placed |
 | SLVT at most 25% of cells | 0.13% | 0.14% | 1.89% (clock tree, 614 scan flops, repair, closing ECO); leakage 2.0 mW |
 | signals on M1 to M7 | routed on M2 to M7: 0 router violations; routing, DRC and LVS pass | the same | the same |
-| slew 0.32 ns, capacitance | electrical passes at every corner | electrical passes at every corner | **miss**: slew up to 0.333 ns on 34 pins at FF (SS and TT pass), in signoff/pending |
-| static IR drop 3% per rail, 3 mW per 256x128 SRAM, 2 mW for 64x256 | 1.66% (11.6 mV) at 64.4 mW; each SRAM at its figure | 1.75% (12.3 mV) at 65.5 mW; each SRAM at its figure | 2.01% (14.0 mV) at 75.0 mW; each SRAM at its figure scaled to 950 MHz (3.353 and 2.235 mW) |
-| clock | latency 333 ps, skew 96 ps, port skew 49 ps, slew 44 ps at TT | latency 334 ps, skew 81 ps, port skew 48 ps, slew 36 ps at TT | latency 297 ps, skew 60 ps, port skew 33 ps, slew 47 ps at TT (SLVT tree) |
+| slew 0.32 ns, capacitance | electrical passes at every corner | electrical passes at every corner | electrical passes at every corner; fanout at most 64 from global route on |
+| static IR drop 3% per rail, 3 mW per 256x128 SRAM, 2 mW for 64x256 | 1.66% (11.6 mV) at 64.4 mW; each SRAM at its figure | 1.75% (12.3 mV) at 65.5 mW; each SRAM at its figure | 2.01% (14.1 mV) at 75.0 mW; each SRAM at its figure scaled to 950 MHz (3.353 and 2.235 mW) |
+| clock | latency 333 ps, skew 96 ps, port skew 49 ps, slew 44 ps at TT | latency 334 ps, skew 81 ps, port skew 48 ps, slew 36 ps at TT | latency 298 ps, skew 60 ps, port skew 33 ps, slew 46 ps at TT (SLVT tree) |
 | coverage and mutants | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% (patched RTL) | lines 99.90%, branches 99.32%, mutants 93.3%, control mutants 90% (patched RTL) |
-| GDS, LEF, timing model, netlist, constraints | each corner in its own session, read back equal to the layout (views-r9) | views-r9 | views-r9 |
+| GDS, LEF, timing model, netlist, constraints | each corner in its own session, read back equal to the layout (views-r9) | views-r9 | views-f2 |
 
-Each figure is sign-off's in release-9 (at commit 0be060c for `sova` and
-`sova_eco`, 715cba6 for `sova_950`), except where a script or view run
-is named. Figures that rest on the SRAMs' typical-only timing views
+Each figure is sign-off's in release-9 (at commit 0be060c) for `sova`
+and `sova_eco` and in fanout-2 (at commit a725682) for `sova_950`,
+except where a script or view run is named. Figures that rest on the SRAMs' typical-only timing views
 (paths that touch an SRAM, power and drop) are estimates. The DRC deck,
 as the command runs it on a die of this size, checked 141 of the 703
 windows of 10 um on each design.
@@ -87,16 +87,15 @@ takes twelve), the four-state reset check, the constraints by mode, the flow fro
 synthesis to GDS with the incremental closing ECO, the sign-off of `sova`,
 the late change (RTL and bench patches, netlist patch on the frozen
 routed database, a new signal route, closing repair and a second route)
-and its sign-off, the repair of the status packets' order and merge, and
-the hand-off views of the three designs.
+and its sign-off, the repair of the status packets' order and merge, the
+speed grade `sova_950` and its sign-off, and the hand-off views of the
+three designs.
 
-Open: `sova_950` is not signed off. On release-9's layout its sign-off
-failed electrical on slew at FF (0.333 ns on 34 far loads of two
-buffers of fanout 105 and 129), which its closing ECO, a flavour swap
-that routes nothing, cannot mend; every other check passed. Splitting
-those loads needs a buffer and a route, as the frozen closing ECO does.
-A single `make signoff` of the three levels at the final commit has not
-run: release-9 restarted twice and finished the speed grade by hand.
+Open: a single `make signoff` of the three levels at the final commit
+has not run: release-9 restarted twice and finished the speed grade by
+hand, and `sova_950`'s layout of run fanout-2 was built in the same
+clone from release-9's tree database, its earlier stages not run again
+at the commits that bound its fanout.
 Weaknesses: the late change routes every signal wire of the block
 again, since the incremental route with every other net held did not
 converge (runs/eco_route.rst: the router does not judge corner spacing
@@ -110,7 +109,9 @@ proves them); the design has no spare cells; the hold margin at FF is
 `status_order` runs in
 sign-off's coverage and mutant checks only, not in its bench and
 gate-level checks, which take twelve runs. The flow's extraction reads
-slew on long high-fanout nets lower than sign-off does at FF.
+slew on long high-fanout nets lower than sign-off does at FF; the speed
+grade bounds fanout at 64 for that reason, and the frozen flow, whose
+closing ECO splits loads on the extracted wires, has no fanout bound.
 
 ## RTL freeze
 
