@@ -201,3 +201,10 @@ ci-11
 ``.ci/run`` on a clean clone of commit d73e1a9 (the speed grade's fanout
 bound) with an empty HOME (``mktemp -d``), with a global route on four
 threads beside it: exit 0 in 730 s.
+
+ci-12
+-----
+
+``.ci/run`` on a clean clone of commit 2199bdd (``sova_950`` signed off
+after the fanout bound) with an empty HOME (``mktemp -d``), alone on the
+machine: exit 0 in 989 s.

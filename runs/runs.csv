@@ -71,3 +71,4 @@ fanout-2 sova_950,8,sign-off,95136,86823,11854,0.0151,,0.0029,0,0,speed_grade.rs
 views-f2 sova_950,8,views,,,,,,,,,views.rst
 ci-10,,ci,,,,,,,,,ci_time.rst
 ci-11,,ci,,,,,,,,,ci_time.rst
+ci-12,,ci,,,,,,,,,ci_time.rst

@@ -156,7 +156,7 @@ unconstrained endpoint, an unmatched constraint, an illegal macro or an
 unconnected supply) with the floorplan and scan check on the placed
 database, then `signoff run --early` on it. CI places with
 wirelength-driven global placement. On a clean clone with an empty HOME
-it took 872 s with one other job on the machine (run ci-10,
+it took 989 s alone on the machine (run ci-12 at commit 2199bdd,
 runs/ci_time.rst). It needs `signoff`,
 Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3 with pytest,
 which `.ci/run` checks for and installs.
