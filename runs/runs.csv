@@ -72,3 +72,4 @@ views-f2 sova_950,8,views,,,,,,,,,views.rst
 ci-10,,ci,,,,,,,,,ci_time.rst
 ci-11,,ci,,,,,,,,,ci_time.rst
 ci-12,,ci,,,,,,,,,ci_time.rst
+rebuild-950 sova_950,8,global route,95133,,11854,0.0110,0,0.0091,0,,speed_grade.rst

@@ -439,3 +439,21 @@ the macro placement check against ``sova``, the SRAM power check at
 The speed grade's stages before the global route were not run again at
 these commits: the global route started from release-9's tree database,
 whose inputs d73e1a9 and 297d234 do not change.
+
+Rebuild from an empty build (rebuild-950)
+-----------------------------------------
+
+``make grade-cts`` in a clean clone of commit 2199bdd with an empty
+``build/`` (GRADE_THREADS 4, as in ``make signoff``) wrote databases
+byte for byte equal to those of the release-9 clone that fanout-2
+started from: ``1_synth.v``, ``2_floorplan.odb``, ``3_pdn.odb``,
+``4_1_global.odb``, ``4_2_stitch.odb``, ``4_place.odb``,
+``5_1_tree.odb``, ``5_cts.odb`` and the scan chain list have the same
+MD5 sums. The speed grade's stages up to the tree therefore give at the
+present commits the database from which fanout-2's global route
+started. ``make grade-groute`` in the same clone then gave fanout-2's
+figures (+11.0 ps at SS, +9.1 ps at FF, 95,133 cells, 11,853.6 um2),
+the same route guides (equal MD5 sums) and a database whose DEF export
+equals that of fanout-2's global route; the two ``6_1_groute.odb``
+files differ in their bytes. The detailed route, closing ECO, fill and
+sign-off were not run again in this clone.
