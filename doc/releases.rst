@@ -200,9 +200,10 @@ Changes since 1.1:
   signoff/pending is empty.
 
 Open in this release: a single ``make signoff`` of the three levels at
-this release's commit has not run, and ``sova_950``'s stages before the
-global route were not run again at the commits that bound its fanout,
-whose changes begin at the global route; the weaknesses of release 1.1
+this release's commit has not run; from an empty build at commit
+2199bdd the speed grade's stages gave fanout-2's tree database byte for
+byte and the same global route, and its later stages were not run again
+there (run rebuild-950); the weaknesses of release 1.1
 (the late change routes every signal net again, the patch's unchanged
 endpoints rest on 4,096 random patterns, the DRC deck samples 141 of
 703 windows a run, no spare cells), with hold margins at FF of 0.7 ps

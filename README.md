@@ -94,8 +94,10 @@ three designs.
 Open: a single `make signoff` of the three levels at the final commit
 has not run: release-9 restarted twice and finished the speed grade by
 hand, and `sova_950`'s layout of run fanout-2 was built in the same
-clone from release-9's tree database, its earlier stages not run again
-at the commits that bound its fanout.
+clone from release-9's tree database. From an empty build at commit
+2199bdd the speed grade's stages gave that tree database byte for byte
+and the same global route (run rebuild-950); its detailed route, closing
+ECO and sign-off were not run again there.
 Weaknesses: the late change routes every signal wire of the block
 again, since the incremental route with every other net held did not
 converge (runs/eco_route.rst: the router does not judge corner spacing
