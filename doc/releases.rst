@@ -160,7 +160,8 @@ hold margins at FF of 0.7 ps on ``sova``, 3.3 ps on ``sova_eco`` and
 Release 1.2
 -----------
 
-Content of the commit that adds this entry. ``sova`` and ``sova_eco``
+Content of commit 2199bdd; the commits after it changed records and
+documents only. ``sova`` and ``sova_eco``
 are release 1.1's: no file that their flow, sign-off or own scripts
 read has changed since commit 0be060c, so their figures are run
 release-9's. ``sova_950`` comes from run fanout-2 in the same clone as
